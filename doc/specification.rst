@@ -1,0 +1,380 @@
+Siegenite-TC specification
+==========================
+
+Siegenite-TC is the FP32-emulation tensor engine of one compute core. It
+multiplies operand beats from the core's operand buffers in sixteen
+identical tiles, accumulates them with the precision of a fused dot-add
+unit, and drains FP32 results to writeback. It also carries the core's
+544-bit L2 read-return bus from west to east through two register stages.
+
+The block is hardened on ASAP7 at 900 MHz in two levels. The tile
+``tc_tile`` is hardened once and placed sixteen times. The top
+``siegenite_tc`` holds the tiles, the control spine and the pass-through
+flops. Port-level behaviour, the register map and every ordering rule that
+a testbench needs are in the Siegenite-TC interface document. This document
+gives the arithmetic, the pipeline and the physical plan.
+
+The numerics follow the fused dot-add (FDA) organization described in the
+TensorGauge slides (ARITH 2026), sections "Microarchitectural Design Space"
+and "Background", with a 36-bit fraction window.
+
+Operation
+---------
+
+A beat is one 512-bit word from port A paired with one 512-bit word from
+port B. The two ports are independent valid/ready streams, and the n-th
+word accepted on A is paired with the n-th word accepted on B.
+
+Port A carries four rows of four FP32 values and port B four columns::
+
+   a_data[128*r + 32*k +: 32] = A[r][k]
+   b_data[128*c + 32*k +: 32] = B[k][c]
+
+Tile (r, c) computes one fused dot-add of A row r with B column c (four
+FP32 pairs, k = 0 to 3) into one of its eight accumulators. The top
+assigns beat n of an output set to slot ``n mod 8`` and step ``n div 8``.
+An output set therefore holds 8 x STEPS beats and produces 8 slots x 16
+tiles = 128 outputs, each the sum over K = 4 x STEPS products. The first
+step of every slot starts from zero. After its last step each slot is
+drained as one 512-bit result beat, in slot order, with lane ``4c + r``
+holding tile (r, c)::
+
+   res_data[128*c + 32*r +: 32] = D[slot][r][c]
+
+At one beat per cycle the block performs 16 x 4 = 64 FP32-equivalent
+multiply-accumulates per cycle.
+
+Numerics
+--------
+
+The reference model, the package ``tc_model_pkg``, implements these rules
+bit for bit, and the testbench scoreboard uses it. All exponents below are
+unbiased.
+
+Operand classes
+~~~~~~~~~~~~~~~
+
+An FP32 operand with sign s, biased exponent e and fraction f belongs to
+one class:
+
+================  ===========================  ==================================
+class             encoding                     use
+================  ===========================  ==================================
+zero              e = 0 (any f)                subnormals are read as zero
+normal            1 <= e <= 254                split into hi and lo
+infinity          e = 255, f = 0               special-value rules only
+NaN               e = 255, f != 0              special-value rules only
+================  ===========================  ==================================
+
+Split
+~~~~~
+
+A normal operand x = (-1)^s x 1.f x 2^E is split into two BF16 values.
+
+* ``hi`` is x truncated to BF16: sign s, exponent E, fraction f[22:16].
+* The residual x - hi is exact: (-1)^s x f[15:0] x 2^(E-23). If f[15:0] is
+  zero, ``lo`` is zero.
+* Otherwise the residual is rounded to 8 significant bits with
+  round-to-nearest-even. A carry out of the rounding raises its exponent by
+  one. ``lo`` keeps the sign s.
+* If the exponent of ``lo`` is below -126, ``lo`` is flushed to zero.
+
+Zero, infinite and NaN operands have hi = lo = 0 in the datapath. Their
+effect comes only from the special-value rules, so an infinite operand never
+meets its own zero ``lo`` part.
+
+Products
+~~~~~~~~
+
+For each pair k the tile forms three exact products, and drops lo x lo::
+
+   P[3k+0] = hi(a_k) x hi(b_k)
+   P[3k+1] = hi(a_k) x lo(b_k)
+   P[3k+2] = lo(a_k) x hi(b_k)
+
+A BF16 factor with exponent E and 8-bit significand S (128 <= S <= 255)
+has the value S x 2^(E-7). A product of two non-zero factors is the 16-bit
+integer Sa x Sb in [2^14, 2^16) with exponent Ea + Eb, meaning the value
+(Sa x Sb / 2^14) x 2^(Ea+Eb), a significand in [1, 4). Its sign is
+sa xor sb. A product with a zero factor is zero.
+
+The accumulator, when finite and non-zero, is a 32-bit significand M in
+[2^31, 2^32) with exponent Eacc, meaning (M / 2^31) x 2^Eacc. On the first
+step of a slot the accumulator is zero.
+
+Alignment
+~~~~~~~~~
+
+The twelve products and the accumulator are the 13 terms. Zero terms take
+no part in the maximum. E_max is the largest exponent among the non-zero
+terms. For a term with exponent Et the distance is d = E_max - Et, and its
+magnitude is aligned to 2 integer and 36 fraction bits relative to E_max,
+truncated toward zero::
+
+   product:      T = floor(P x 2^22 / 2^d)
+   accumulator:  T = floor(M x 2^5  / 2^d)
+
+T fits in 38 bits. A distance of 38 or more gives T = 0. The term's sign is
+applied after the truncation, so that positive and negative terms lose
+their low bits alike.
+
+Sum and round
+~~~~~~~~~~~~~
+
+The 13 signed terms are added exactly. The sum S is a 43-bit two's
+complement integer with the value S x 2^(E_max - 36).
+
+* If S = 0, the result is +0.
+* Otherwise let n be the index of the leading one of |S|. The exponent
+  before rounding is Er = E_max - 36 + n.
+* If n <= 31, the significand is exact: M = |S| x 2^(31-n).
+* If n > 31, |S| is rounded to 32 significant bits with
+  round-to-nearest-even: M = rne(|S| / 2^(n-31)). If M reaches 2^32, M
+  becomes 2^31 and Er rises by one.
+* If Er > 127, the result is an infinity with the sign of S.
+* If Er < -126, the result is +0.
+* Otherwise the result is finite with the sign of S, exponent Er and
+  significand M.
+
+The result is written to the accumulator: FP32's exponent range with 8
+fraction bits beyond FP32.
+
+Special values
+~~~~~~~~~~~~~~
+
+Every accumulator entry carries a class tag: finite, +infinity, -infinity
+or NaN. A finite entry with zero significand is the value +0. The rules
+below take the four pairs and the accumulator's tag as inputs, and the
+first rule that applies decides the step.
+
+====  =============================================================  ===============
+rule  condition                                                      result
+====  =============================================================  ===============
+1     any a_k or b_k is NaN, or the accumulator is NaN               NaN
+2     a pair has one infinite and one zero operand                   NaN
+3     the infinite products (sign sa xor sb of each pair with an     NaN
+      infinite operand) and an infinite accumulator include both
+      signs
+4     there is an infinite product or an infinite accumulator        infinity of
+                                                                     that sign
+5     otherwise                                                      the sum above
+====  =============================================================  ===============
+
+A zero operand in rule 2 includes a subnormal. The sum in rule 5 can
+itself overflow to an infinity. An infinity or NaN stays in the accumulator
+until the output set ends, because every later step meets it in rule 1, 3
+or 4.
+
+Exit rounding
+~~~~~~~~~~~~~
+
+On drain each slot is converted to FP32:
+
+==============================  ==========================================
+accumulator                     result
+==============================  ==========================================
+NaN                             0x7FC00000
++infinity, -infinity            0x7F800000, 0xFF800000
++0                              0x00000000
+finite, exponent E, M           {s, E + 127, m[22:0]} with m = rne(M / 2^8);
+                                if m reaches 2^24, m = 2^23 and E rises by one;
+                                if E then exceeds 127, signed infinity
+==============================  ==========================================
+
+Sign of zero
+~~~~~~~~~~~~
+
+Every zero that the block produces is +0: an exact cancellation, a sum of
+zero terms, a flushed underflow and a drained zero. Input zeros of either
+sign are treated alike.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+The directed numerics cases hold examples of these rules
+(cancellation, window truncation, rounding ties at the accumulator and at
+exit, flushing of inputs, lo parts and results, NaN, infinities and
+overflow at the accumulator and at exit, and multi-step cases where the
+accumulator holds an infinity or NaN). ``make model-check`` runs them
+through the reference model.
+
+Units
+-----
+
+=============================================  =====================  =====
+unit                                           module                 level
+=============================================  =====================  =====
+operand splitters, 8                           ``tc_split``           tile
+BF16 product array, 12                         ``tc_product_array``   tile
+exponent compare and alignment, 13 terms       ``tc_align``           tile
+compressor tree, add, normalize and round      ``tc_sum_round``       tile
+accumulator file, drain read, exit rounding    ``tc_acc_file``        tile
+pipeline registers and control                 ``tc_tile``            tile
+sequencer                                      ``tc_sequencer``       top
+operand input buffers and broadcast            ``tc_operand_bcast``   top
+result drain and result buffer                 ``tc_result_drain``    top
+AHB-Lite registers and synchronizers           ``tc_ahb_regs``        top
+L2 pass-through flops                          ``tc_l2_pass``         top
+clock gate, synchronizer and reset wrappers    ``tc_clock_gate``,     both
+                                               ``tc_sync``,
+                                               ``tc_reset_sync``
+=============================================  =====================  =====
+
+Pipeline
+--------
+
+Stages are counted in core_clk edges from the edge E0 at which the later of
+a beat's two words is accepted. The sequencer issues a beat in the cycle
+after both buffers hold it.
+
+=====  =====  =====================================================
+edge   level  content
+=====  =====  =====================================================
+E0     top    word written into the A or B input buffer
+E1     tile   tile input registers, from the buffers' heads
+E2     tile   split, special-value classes
+E3     tile   products and exponent sums
+E4     tile   accumulator read, E_max
+E5     tile   shift distances, first alignment level
+E6     tile   aligned terms
+E7     tile   carry-save sum
+E8     tile   carry-propagate sum and leading-zero count
+E9     tile   normalized and rounded value written to the accumulator
+E8     top    drain command register (for a slot whose last step is at E9)
+E9     tile   drain command at the tile pin
+E10    tile   drain read, rounded to FP32, tile output register
+E11    top    result buffer; ``res_data`` and ``res_valid`` when it was empty
+=====  =====  =====================================================
+
+The accumulator is read in the cycle that ends at E4 and written at E9. The
+same slot is next read eight cycles later, so no bypass is needed. The drain
+command reaches the tile pin at the same edge at which the slot's last
+write happens, and the drain read in the following cycle sees the written
+value.
+
+==============================================  =======  ==========
+latency                                          bound    design
+==============================================  =======  ==========
+accumulator read to write-back                   8        5
+tile input to accumulator update                 10       8
+last word accepted to its result at the port     16       11
+==============================================  =======  ==========
+
+The last figure holds when the result buffer is empty and ``res_ready`` is
+high. Back-pressure on the result port adds to it.
+
+Flow control
+------------
+
+Each input port has a two-entry buffer. ``a_ready``, ``b_ready`` and
+``res_valid`` come straight from flops. The tiles never stall.
+
+The sequencer issues a beat when both buffers hold a word. A beat that
+starts a slot (step 0) is issued only when the drain command for that
+slot's previous result has already been registered. The drain read then
+comes before the new write at E9.
+
+The result drain holds one credit for each free entry of the result
+buffer. It issues the drain command of the next slot in order once that
+slot's last step has reached E7 and a credit is free. The credit loop runs
+from the drain decision (cycle before E8) through the tile pin (E9), the
+drain read (E10), the result buffer (E11) and the port's handshake back to
+the credit counter, five cycles in all. The result buffer has six entries,
+one more than the loop, so that 128 results drain at one beat per cycle.
+
+With ``a_valid``, ``b_valid`` and ``res_ready`` held high the block accepts
+one beat per cycle across output-set boundaries at every STEPS value.
+When ``res_ready`` stays low the result buffer fills, the drain stops, the
+next set's first steps wait for their slots, the input buffers fill, and
+``a_ready`` and ``b_ready`` fall. No result is lost or overwritten.
+
+Output sets and ENABLE
+----------------------
+
+An output set is started when either port accepts its first word. It is
+complete when its eighth result beat is accepted at the result port
+(``res_valid`` and ``res_ready`` both high). A set is open from its start
+to its completion.
+
+The core applies STEPS when a set starts. While ENABLE is set, as seen by
+the core, a port accepts words freely. Once ENABLE is clear, each port
+accepts words only up to the end of the last started set, so both ports
+end on the same set boundary. BUSY covers that set. The cycle-level rules
+are in the interface document.
+
+Clocks and crossings
+--------------------
+
+======================  ==========  =======================================
+clock                   frequency   domain
+======================  ==========  =======================================
+``core_clk``            900 MHz     tiles, spine, ports A, B, results, L2 bus
+``fab_clk``             400 MHz     AHB-Lite registers
+shift (both ports)      100 MHz     scan shift mode
+======================  ==========  =======================================
+
+``core_clk`` and ``fab_clk`` are asynchronous. Every crossing passes a
+two-flop synchronizer (``tc_sync``) or is a held value qualified by a
+synchronized signal:
+
+=================================  =========  ==============================
+signal                             direction  scheme
+=================================  =========  ==============================
+ENABLE level                       fab->core  synchronizer
+STEPS transfer register            fab->core  held, qualified by ENABLE rising
+FLAGS clear request toggle         fab->core  synchronizer
+clear mask                         fab->core  held, qualified by the request
+FLAGS clear acknowledge toggle     core->fab  synchronizer
+ACTIVE level (ENABLE seen or set   core->fab  synchronizer
+open)
+CORE_IN_RESET level                core->fab  synchronizer
+NAN_RESULT, INF_RESULT levels      core->fab  synchronizer
+set-completed toggle               core->fab  synchronizer
+``core_rst_n``                     pin->core  ``tc_reset_sync``
+=================================  =========  ==============================
+
+The STEPS transfer register loads only at a write that sets ENABLE from 0
+to 1, and no reset clears it. The core captures it on the rising edge of
+its synchronized ENABLE, at most three core cycles after the load. ENABLE
+can rise again no sooner than two fab cycles (5 ns) later, so the register
+is stable whenever it is captured.
+
+Resets
+------
+
+Both resets are active low and act synchronously, because ASAP7's scan flops
+have no asynchronous reset. Only control state is reset; datapath and
+accumulator flops are not.
+
+``core_rst_n`` is asynchronous at the pin and passes a two-flop
+synchronizer. The top pipelines it to every tile, and the ports stay closed
+until every tile is out of reset. A core reset alone clears the sequencer,
+the tiles' control, the drain, the result buffer and the flags, and drops
+every word and result in flight. The AHB-Lite registers stay usable, STATUS
+shows CORE_IN_RESET, and JOBS keeps its value. After release the core
+captures STEPS again if ENABLE is still set.
+
+``fab_rst_n`` is the AHB-Lite HRESETn, which the system deasserts
+synchronously to ``fab_clk``. It is timed like the other AHB inputs and used
+without a synchronizer, so the registers leave reset at the first
+``fab_clk`` edge that samples it high. A fab reset alone clears the
+registers, the pending clears and JOBS. ENABLE falls, and the core ends its
+last started set as for a write of ENABLE = 0.
+
+The set-completed toggle is not cleared by a short core reset, so no reset
+of either domain adds or loses a count of a completed set. It is cleared
+only when the core reset lasts eight core cycles or more, which defines it
+at power-up, and the fab side ignores it while CORE_IN_RESET is seen.
+Minimum reset pulse widths are in the interface document.
+
+Scan
+----
+
+Flops are mapped to DFFHQN cells and swapped for SDFH scan flops after the
+floorplan. Chains are stitched by location after the first global
+placement, four in each tile and eight in the top. Chains 0 to 7 are the
+top's own, and chain 7 holds the ``fab_clk`` flops. Chain ``8 + 4t + k`` is
+chain k of tile t = 4r + c. Clock gates are ICG cells behind
+``tc_clock_gate`` with the test enable on ``scan_en``. The scan ports are
+declared in the RTL at both levels, with the outputs tied low until the
+chains are stitched.
