@@ -77,7 +77,12 @@ A normal operand x = (-1)^s x 1.f x 2^E is split into two BF16 values.
 * Otherwise the residual is rounded to 8 significant bits with
   round-to-nearest-even. A carry out of the rounding raises its exponent by
   one. ``lo`` keeps the sign s.
-* If the exponent of ``lo`` is below -126, ``lo`` is flushed to zero.
+* If the exponent of ``lo``, after any carry, is below -126, ``lo`` is
+  flushed to zero.
+
+Because ``lo`` is rounded, hi + lo can differ from x in its last bits, so
+x times 1.0 is not always x (0x3F80FFFF x 1.0 gives 0x3F810000), and
+0x7F7FFFFF x 1.0 overflows to infinity.
 
 Zero, infinite and NaN operands have hi = lo = 0 in the datapath. Their
 effect comes only from the special-value rules, so an infinite operand never
@@ -143,7 +148,8 @@ Special values
 ~~~~~~~~~~~~~~
 
 Every accumulator entry carries a class tag: finite, +infinity, -infinity
-or NaN. A finite entry with zero significand is the value +0. The rules
+or NaN. A finite entry with zero significand is the value +0. The other
+fields of a non-finite entry carry no value. The rules
 below take the four pairs and the accumulator's tag as inputs, and the
 first rule that applies decides the step.
 
