@@ -157,7 +157,7 @@ the first that samples it high again. The pulse must cover at least two
 edges (Q >= P + 2).
 
 * ``a_ready``, ``b_ready`` and ``res_valid`` are low after edge P + 2 and
-  stay low at least until edge Q + 6. A word accepted at P + 1 or earlier
+  stay low at least until edge Q + 6. A word accepted at P + 2 or earlier
   that has not produced its result, and every result not yet moved, are
   dropped.
 * If ENABLE is set, ``a_ready`` and ``b_ready`` rise at edge Q + 6, and a
@@ -166,8 +166,9 @@ edges (Q >= P + 2).
   registers.
 * CORE_IN_RESET reads 1 from three fab cycles after P + 2 until up to three
   fab cycles after Q + 6.
-* A core reset clears NAN_RESULT and INF_RESULT. JOBS keeps its value and
-  counts no set for the reset.
+* A core reset clears NAN_RESULT and INF_RESULT, which read 0 from four
+  fab cycles after P + 2. JOBS keeps its value and counts no set for the
+  reset.
 
 Fab reset
 ~~~~~~~~~
@@ -182,7 +183,12 @@ Fab reset
   returns the reset value (or the core's status).
 * ENABLE falls to 0, so the core completes its last started set as after a
   write of ENABLE = 0. The streams are not otherwise disturbed.
-* JOBS reads 0 at F and counts only sets that complete after F.
+* JOBS reads 0 at F and counts the sets that complete after F. A set that
+  completed within three fab cycles before F may or may not be counted,
+  because its count can still be in the synchronizer.
+* An ENABLE = 1 write whose value a fab reset clears in the next fab cycle
+  may or may not be seen by the core. If it is seen, any set that it lets
+  start completes as above.
 
 AHB-Lite slave
 --------------
@@ -220,7 +226,7 @@ offset    register  access  reset       content
 Bits not listed read 0 and ignore writes.
 
 STEPS
-  A write of 0 is ignored. A write while ENABLE (the register) is 1 is
+  A write whose bits [15:0] are 0 is ignored. A write while ENABLE (the register) is 1 is
   ignored. A write of ENABLE from 0 to 1 hands STEPS to the core, which
   applies it from the next set that starts. A set in progress keeps the
   STEPS value with which it started.
@@ -255,7 +261,8 @@ FLAGS
 
   Writing 1 to a bit requests its clear. From the data phase of that write
   on, the bit reads 0 until the clear has reached the core and an event
-  after it sets the flag again. Each write adds its bits to the pending
+  after it sets the flag again. A clear reaches the core within three fab
+  cycles and three core cycles of the write. Each write adds its bits to the pending
   clears, and pending clears are sent to the core until acknowledged, so
   two writes in successive transfers clear both flags. An event that the
   core sees in the same cycle as the clear, or later, leaves the flag set;
