@@ -1,0 +1,335 @@
+// AHB-Lite registers and crossings
+
+module tc_ahb_regs #(
+  parameter int TILE_COUNT = 16
+) (
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        core_in_reset,
+  input  logic        set_start,
+  input  logic        set_done,
+  input  logic        done_toggle,
+  input  logic        nan_event,
+  input  logic        inf_event,
+  output logic        enable_next,
+  output logic [15:0] core_last_step
+);
+
+  localparam logic [2:0] OFFSET_ID = 3'd0;
+  localparam logic [2:0] OFFSET_CTRL = 3'd1;
+  localparam logic [2:0] OFFSET_STEPS = 3'd2;
+  localparam logic [2:0] OFFSET_STATUS = 3'd3;
+  localparam logic [2:0] OFFSET_JOBS = 3'd4;
+  localparam logic [2:0] OFFSET_FLAGS = 3'd5;
+  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h01, 8'(TILE_COUNT)};
+  localparam logic [2:0] BUSY_HOLD = 3'd6;
+
+  logic        transfer;
+  logic        transfer_bad;
+  logic        read_valid_q;
+  logic        write_valid_q;
+  logic [2:0]  offset_q;
+  logic        hreadyout_q;
+  logic        hresp_q;
+  logic        write_ctrl;
+  logic        write_steps;
+  logic        write_flags;
+
+  logic        enable_q;
+  logic [15:0] steps_q;
+  logic [15:0] steps_transfer_q;
+  logic [2:0]  busy_hold_q;
+  logic [15:0] jobs_q;
+  logic        fab_run_q;
+  logic        done_copy_q;
+  logic [1:0]  jobs_gate_q;
+  logic [1:0]  clear_pending_q;
+  logic [1:0]  clear_mask_q;
+  logic        clear_request_q;
+  logic        clear_ack_seen_q;
+  logic        clear_outstanding;
+  logic        clear_send;
+
+  logic        in_reset_sync;
+  logic        active_sync;
+  logic [1:0]  flags_sync;
+  logic        done_sync;
+  logic        clear_ack_sync;
+  logic        busy;
+  logic [1:0]  flags_read;
+  logic [31:0] read_data;
+
+  logic        enable_sync;
+  logic        enable_seen_q;
+  logic [15:0] core_last_step_q;
+  logic        clear_request_sync;
+  logic        clear_ack_q;
+  logic        clear_now;
+  logic [1:0]  flags_q;
+  logic [3:0]  open_sets_q;
+  logic [3:0]  open_sets_next;
+  logic        active_q;
+
+  logic        unused_bits;
+
+  // Take a transfer
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign transfer_bad = (ahb_haddr[11:5] != 7'd0) || (ahb_haddr[4:2] > OFFSET_FLAGS) || (ahb_haddr[1:0] != 2'd0)
+                        || (ahb_hsize != 3'b010);
+
+  // Register the data phase
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      read_valid_q <= 1'b0;
+      write_valid_q <= 1'b0;
+      offset_q <= '0;
+    end else begin
+      read_valid_q <= transfer && !transfer_bad && !ahb_hwrite;
+      write_valid_q <= transfer && !transfer_bad && ahb_hwrite;
+      if (transfer) begin
+        offset_q <= ahb_haddr[4:2];
+      end
+    end
+  end
+
+  // Answer with OKAY or a two-cycle ERROR
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      hreadyout_q <= 1'b1;
+      hresp_q <= 1'b0;
+    end else if (transfer && transfer_bad) begin
+      hreadyout_q <= 1'b0;
+      hresp_q <= 1'b1;
+    end else begin
+      hreadyout_q <= 1'b1;
+      hresp_q <= !hreadyout_q;
+    end
+  end
+
+  assign write_ctrl = write_valid_q && (offset_q == OFFSET_CTRL);
+  assign write_steps = write_valid_q && (offset_q == OFFSET_STEPS);
+  assign write_flags = write_valid_q && (offset_q == OFFSET_FLAGS);
+
+  // Write CTRL and STEPS
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      enable_q <= 1'b0;
+      steps_q <= 16'd1;
+      busy_hold_q <= BUSY_HOLD;
+    end else begin
+      if (write_ctrl) begin
+        enable_q <= ahb_hwdata[0];
+      end
+      if (write_steps && !enable_q && (ahb_hwdata[15:0] != 16'd0)) begin
+        steps_q <= ahb_hwdata[15:0];
+      end
+      if (write_ctrl) begin
+        busy_hold_q <= BUSY_HOLD;
+      end else if (busy_hold_q != 3'd0) begin
+        busy_hold_q <= busy_hold_q - 3'd1;
+      end
+    end
+  end
+
+  // Hand STEPS to the core
+  // This register has no reset and changes only when ENABLE rises, so it is stable whenever the core
+  // captures it.
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_n && write_ctrl && ahb_hwdata[0] && !enable_q) begin
+      steps_transfer_q <= steps_q;
+    end
+  end
+
+  // Bring core levels across
+  tc_sync u_in_reset_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (core_in_reset),
+    .sync_out (in_reset_sync)
+  );
+
+  tc_sync u_active_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (active_q),
+    .sync_out (active_sync)
+  );
+
+  tc_sync #(
+    .WIDTH (2)
+  ) u_flags_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (flags_q),
+    .sync_out (flags_sync)
+  );
+
+  tc_sync u_done_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (done_toggle),
+    .sync_out (done_sync)
+  );
+
+  tc_sync u_clear_ack_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (clear_ack_q),
+    .sync_out (clear_ack_sync)
+  );
+
+  // Count completed sets
+  // The gate trails CORE_IN_RESET by two cycles, so a toggle from a set that completed as the reset began
+  // is still counted, and the clear after a long reset is not.
+  always_ff @(posedge fab_clk) begin
+    fab_run_q <= fab_rst_n;
+    done_copy_q <= done_sync;
+    jobs_gate_q <= {jobs_gate_q[0], in_reset_sync};
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      jobs_q <= '0;
+    end else if (fab_run_q && !jobs_gate_q[1] && (done_sync != done_copy_q)) begin
+      jobs_q <= jobs_q + 16'd1;
+    end
+  end
+
+  // Send FLAGS clears
+  // One clear is in flight at a time. Its mask stays in the register until the next one is sent, and the
+  // acknowledge passes one more flop so that the cleared flags have arrived before the bits unmask.
+  assign clear_outstanding = clear_request_q ^ clear_ack_seen_q;
+  assign clear_send = !clear_outstanding && (clear_pending_q != 2'd0);
+
+  always_ff @(posedge fab_clk) begin
+    clear_ack_seen_q <= clear_ack_sync;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      clear_pending_q <= '0;
+      clear_request_q <= clear_ack_seen_q;
+    end else begin
+      if (clear_send) begin
+        clear_request_q <= !clear_request_q;
+        clear_pending_q <= write_flags ? ahb_hwdata[1:0] : 2'd0;
+      end else if (write_flags) begin
+        clear_pending_q <= clear_pending_q | ahb_hwdata[1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_rst_n && clear_send) begin
+      clear_mask_q <= clear_pending_q;
+    end
+  end
+
+  // Read registers
+  assign busy = enable_q || (busy_hold_q != 3'd0) || active_sync;
+  assign flags_read = flags_sync & ~(clear_pending_q | (clear_mask_q & {2{clear_outstanding}}));
+
+  always_comb begin
+    read_data = '0;
+    if (read_valid_q) begin
+      case (offset_q)
+        OFFSET_ID: read_data = ID_VALUE;
+        OFFSET_CTRL: read_data = {31'd0, enable_q};
+        OFFSET_STEPS: read_data = {16'd0, steps_q};
+        OFFSET_STATUS: read_data = {30'd0, in_reset_sync, busy};
+        OFFSET_JOBS: read_data = {16'd0, jobs_q};
+        OFFSET_FLAGS: read_data = {30'd0, flags_read};
+        default: read_data = '0;
+      endcase
+    end
+  end
+
+  assign ahb_hreadyout = hreadyout_q;
+  assign ahb_hresp = hresp_q;
+  assign ahb_hrdata = read_data;
+  assign unused_bits = ^{ahb_hwdata[31:16], ahb_htrans[0]};
+
+  // Bring ENABLE and the clear request into the core
+  tc_sync u_enable_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (enable_q),
+    .sync_out (enable_sync)
+  );
+
+  tc_sync u_clear_request_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (clear_request_q),
+    .sync_out (clear_request_sync)
+  );
+
+  // Capture STEPS as ENABLE rises
+  // The core acts on ENABLE one flop after the synchronizer, so the ports can compute ready for the next
+  // cycle from the synchronizer's output.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      enable_seen_q <= 1'b0;
+      core_last_step_q <= '0;
+    end else begin
+      enable_seen_q <= enable_sync;
+      if (enable_sync && !enable_seen_q) begin
+        core_last_step_q <= steps_transfer_q - 16'd1;
+      end
+    end
+  end
+
+  // Hold the flags and take clears
+  assign clear_now = clear_request_sync ^ clear_ack_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      flags_q <= '0;
+      clear_ack_q <= 1'b0;
+    end else begin
+      if (clear_now) begin
+        flags_q <= (flags_q & ~clear_mask_q) | {inf_event, nan_event};
+        clear_ack_q <= clear_request_sync;
+      end else begin
+        flags_q <= flags_q | {inf_event, nan_event};
+      end
+    end
+  end
+
+  // Report ENABLE or an open set
+  assign open_sets_next = open_sets_q + {3'd0, set_start} - {3'd0, set_done};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      open_sets_q <= '0;
+      active_q <= 1'b0;
+    end else begin
+      open_sets_q <= open_sets_next;
+      active_q <= enable_sync || (open_sets_next != 4'd0);
+    end
+  end
+
+  // Check invariants
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(set_done && (open_sets_q == 4'd0))) else $error("set completed with no set open");
+      assert (!(set_start && (open_sets_q == 4'd15))) else $error("open set count overflow");
+    end
+  end
+
+  assign enable_next = enable_sync;
+  assign core_last_step = core_last_step_q;
+
+endmodule
