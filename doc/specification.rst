@@ -226,6 +226,29 @@ clock gate, synchronizer and reset wrappers    ``tc_clock_gate``,     both
                                                ``tc_reset_sync``
 =============================================  =====================  =====
 
+Size
+----
+
+The first synthesis replaced the planned estimates of 22,000 cells a tile
+and 14,000 in the top. Cells are counted after synthesis against the LVT
+library at SS with registers kept, before the scan swap.
+
+=====================  ===========  =======  =====  ==========
+level                  instances    cells    flops  area (um2)
+=====================  ===========  =======  =====  ==========
+``tc_tile``            16           12,943   2,721  1,857
+``siegenite_tc`` own   1            14,543   6,511  2,532
+block                               221,631
+=====================  ===========  =======  =====  ==========
+
+TILE_ROWS is set to the value whose total lies nearest 364,000 cells. Four
+rows give 221,631 and three give 169,859, so TILE_ROWS is 4, the block has
+sixteen tiles and the throughput target is 64 multiply-accumulates per
+cycle. The tile's area is on plan, but ASAP7's full adders and compound
+gates make its average cell larger than the estimate assumed, so the block
+has about 222,000 synthesized cells rather than 364,000. The run record
+"First synthesis and the tile count" has the counts by unit.
+
 Pipeline
 --------
 
@@ -350,7 +373,9 @@ Resets
 
 Both resets are active low and act synchronously, because ASAP7's scan flops
 have no asynchronous reset. Only control state is reset; datapath and
-accumulator flops are not.
+accumulator flops are not. The one exception is the result port's output
+register, which is reset so that ``res_data`` is 0 and never unknown after a
+reset.
 
 ``core_rst_n`` is asynchronous at the pin and passes a two-flop
 synchronizer. The top pipelines it to every tile, and the ports stay closed
@@ -370,8 +395,32 @@ last started set as for a write of ENABLE = 0.
 The set-completed toggle is not cleared by a short core reset, so no reset
 of either domain adds or loses a count of a completed set. It is cleared
 only when the core reset lasts eight core cycles or more, which defines it
-at power-up, and the fab side ignores it while CORE_IN_RESET is seen.
+at power-up, and the fab side ignores it while CORE_IN_RESET is seen. The
+fab side stops counting two fab cycles after CORE_IN_RESET arrives through
+its synchronizer, and the toggle is cleared eight core cycles (8.9 ns)
+after the core enters reset. Three fab cycles take 7.5 ns, so the margin is
+1.4 ns at the specified frequencies. A slower ``core_clk`` or a faster
+``fab_clk`` only widens
+it.
 Minimum reset pulse widths are in the interface document.
+
+Physical plan
+-------------
+
+The tile is a square whose core holds its synthesized cells at 52%
+utilization after the scan swap. The swap to SDFH adds 198 um2 to the
+1,857 um2 of the netlist, so the core is 62.91 um square, and a 2.16 um
+margin on each side for the pins and the power ring makes the tile
+67.23 um square. All of the tile's pins lie on its south edge on M5, with
+``core_clk`` at the middle. The tile routes on M2 to M6 and has M1 and M2
+rails and M5 and M6 straps, with its power pins on M6.
+
+The top places the sixteen tiles in a 4 x 4 array with the spine between
+rows 1 and 2, and mirrors rows 2 and 3 so that every tile's pin edge faces
+the spine. The spine's height, the channels, the pin spans, the power mesh
+and the clock plan are derived in the document "Top floorplan, power grid
+and clocking". The 3% static drop per rail is shared as 1.0% in the tile
+and 2.0% in the top.
 
 Scan
 ----
