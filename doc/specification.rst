@@ -400,9 +400,8 @@ fab side stops counting two fab cycles after CORE_IN_RESET arrives through
 its synchronizer, and the toggle is cleared eight core cycles (8.9 ns)
 after the core enters reset. Three fab cycles take 7.5 ns, so the margin is
 1.4 ns at the specified frequencies. A slower ``core_clk`` or a faster
-``fab_clk`` only widens
-it.
-Minimum reset pulse widths are in the interface document.
+``fab_clk`` only widens it. Minimum reset pulse widths are in the interface
+document.
 
 Physical plan
 -------------
