@@ -123,11 +123,14 @@ report_wns > $out_dir/wns.txt
 report_tns > $out_dir/tns.txt
 
 # Count cells, area and flops by module, then by unit and level
+# Black boxes are counted apart, because their area is that of their own level.
 set flops [lmap pair $::env(SCAN_MAP) {lindex [split $pair :] 0}]
+set boxes [optional_env BLACKBOXES]
 set channel [open $out_dir/cells.txt]
 set module ""
 set own [dict create]
 set children [dict create]
+set box_places {}
 set stray_flops {}
 foreach line [split [read $channel] \n] {
   if {[regexp {^=== (.+) ===$} $line -> name]} {
@@ -138,7 +141,9 @@ foreach line [split [read $channel] \n] {
     }
   } elseif {$module ne "" && [regexp {^\s+(\d+)\s+([0-9.]+)\s+(\S+)$} $line -> count area cell]} {
     lassign [dict get $own $module] cells total_area registers
-    if {$cell ne "cells"} {
+    if {$cell in $boxes} {
+      lappend box_places $module $cell $count
+    } elseif {$cell ne "cells"} {
       set is_flop [expr {[lsearch -exact $flops $cell] >= 0}]
       if {!$is_flop && [regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
         lappend stray_flops $cell
@@ -198,6 +203,10 @@ foreach module [dict keys $own] {
   dict set units $unit [list [expr {$old_count + $count}] [expr {$old_cells + $count * $cells}] \
     [expr {$old_area + $count * $area}] [expr {$old_registers + $count * $registers}]]
 }
+set box_count [dict create]
+foreach {module box count} $box_places {
+  dict incr box_count $box [expr {$count * [instances_of $module $design]}]
+}
 set channel [open $out_dir/units.tsv w]
 puts $channel "module\tinstances\tcells\tarea_um2\tflops"
 foreach unit [lsort [dict keys $units]] {
@@ -208,6 +217,10 @@ lassign [dict get $own $design] cells area registers
 puts $channel [format "%s (own logic)\t1\t%d\t%.3f\t%d" $design $cells $area $registers]
 lassign [rolled_up $design] cells area registers
 puts $channel [format "%s (level)\t1\t%d\t%.3f\t%d" $design $cells $area $registers]
+dict for {box count} $box_count {
+  puts $channel [format "%s (black box)\t%d\t-\t-\t-" $box $count]
+}
 close $channel
-step "level $design: $cells cells, $registers flops, [format %.1f $area] um2"
+set beside [join [lmap {box count} $box_count {format "%d %s" $count $box}] ", "]
+step "level $design: $cells cells, $registers flops, [format %.1f $area] um2[expr {$beside eq "" ? "" : ", beside $beside"}]"
 step "wrote $out_dir/netlist.v, units.tsv, results.txt, timing.txt"

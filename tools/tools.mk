@@ -37,6 +37,7 @@ kit_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
 
 LIBS_SS_LVT  := $(call kit_libs,LVT,SS)
 LIBS_SS_SLVT := $(call kit_libs,SLVT,SS)
+LIBS_TT_LVT  := $(call kit_libs,LVT,TT)
 LIBS_FF_LVT  := $(call kit_libs,LVT,FF)
 LIBS_FF_SLVT := $(call kit_libs,SLVT,FF)
 
