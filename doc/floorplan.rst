@@ -1,0 +1,306 @@
+Top floorplan, power grid and clocking
+======================================
+
+The top ``siegenite_tc`` is a 4 x 4 array of the hardened tile ``tc_tile``
+with a control spine across its middle. Tile rows 0 and 1 lie north of the
+spine and rows 2 and 3 south of it, and every tile turns its pin edge (its
+own south edge) towards the spine: rows 0 and 1 are placed R0, rows 2 and 3
+mirrored about the x axis (MX). Rows count from the north and columns from
+the west, so tile (r, c) is the instance ``u_tile_<r>_<c>``.
+
+The spine holds all of the top's own logic: the A and B input buffers, the
+sequencer, the result drain and result buffer, the AHB-Lite registers and
+the two L2 register stages. The two channels between rows 0 and 1 and
+between rows 2 and 3 carry the pins of rows 0 and 3 and their operand and
+control wires. The top routes over the tiles only on M7, in the vertical
+direction, and all of its horizontal wiring lies in the spine and those two
+channels.
+
+The figures on this page come from the run record "Top to detailed
+placement, second run", made with the views of the tile placed in "Tile to
+detailed placement, second run".
+
+Dimensions
+----------
+
+The tile's side comes from the tile's own floorplan, which sizes a square
+core to 52% utilization after the scan swap and adds a 2.16 um margin. That
+gave 67.23 um. Everything else is derived from it by the floorplan script,
+which reads the tile's abstract, so a new tile size moves the array without
+a change of settings.
+
+Horizontal positions sit on a 0.432 um grid, the least common multiple of
+the 0.054 um site and the 0.048 um M5 pitch, so that the tiles' M5 pins
+meet the top's tracks. Vertical positions sit on the 0.27 um row grid.
+
+Spine height
+~~~~~~~~~~~~
+
+The spine must carry about 1,050 horizontal wires: the L2 bus (544), A rows
+1 and 2 (256), the tiles' scan chains (128) and about 120 control and
+crossing nets. M4 and M6 give 1/0.048 + 1/0.064 = 36.5 tracks per um, so
+at 60% use the wires need 1,050 / (36.5 x 0.6) = 48.0 um.
+
+The west edge beside the spine holds 1,060 pins (``a_data``, ``a_valid``,
+``a_ready``, ``l2_in``, ``core_clk`` and ``core_rst_n``). At an average
+pitch of 0.048 um, alternating M4 and M6, they span 50.88 um, and 2.16 um
+is kept clear at each end, beside the tiles' halos, for 55.20 um. The pins
+set the height. Rounded up to whole rows, the spine is 55.35 um (205 rows).
+
+Channels, margins and die
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every channel and margin must be 10 um or less.
+
+=================================  ==========  ================================
+dimension                          value (um)  derivation
+=================================  ==========  ================================
+tile side                          67.230      tile floorplan
+column pitch                       72.576      67.23 + 5.4, down to 0.432 grid
+channel between columns            5.346       pitch less tile side
+channel between rows 0-1 and 2-3   9.990       10, down to row grid (37 rows)
+spine                              55.350      pins beside it, up to row grid
+west margin                        5.184       5.4, down to 0.432 grid
+east margin                        5.346       what rounds the die up to grid
+north and south margins            5.400       20 rows
+core inset from the die edge       2.160       rows start here
+tile halo                          2.160       no rows within it
+die width                          295.488     2 margins, 4 tiles, 3 channels
+die height                         355.050     2 margins, 4 tiles, 2 channels,
+                                               spine
+=================================  ==========  ================================
+
+The vertical channels and the strips beside the tiles hold no cells. Their
+row pieces are narrower than 14 um, would get no tap cell, and are dropped
+when the rows are cut around the tiles. The rows that remain (239 of them,
+18,789 um2) lie in the spine, in the two inner channels and in thin strips
+along the north and south edges.
+
+Cells
+~~~~~
+
+Synthesis gives the top 14,509 cells (2,531 um2) beside the 16 tiles, of
+which 6,511 are flops and 10 are clock gates. The scan swap adds 475 um2, so
+the cells fill 16.0% of the rows before placement. Placement repair adds
+buffers for the long wires across the spine, and the placed top fills 30.8%
+of the rows.
+
+Placement guides
+----------------
+
+The spine's registers are guided into boxes by their instance names. A box
+holds only its own cells while the placer runs, so each is sized to be
+about half full. The boxes steer the global placement and are released
+after it, because the resizer puts each new buffer into its driver's box
+wherever the buffer stands, and legalization would then drag the buffer
+back into the box. Their sizes are kept in the placement report
+``guides.tsv``.
+
+==============  ==============================================  ==========================
+guide           instances                                       place
+==============  ==============================================  ==========================
+``a_input``     ``u_operand_bcast.a_*``                         west end, 20 um
+``b_<c>``       ``u_operand_bcast.b_head_q``, ``b_tail_q``,     under column c, north
+                bits 128c to 128c + 127                         part of the spine
+``result_<c>``  ``u_result_drain.head_q``, ``queue_q``,         under column c, south
+                bits 128c to 128c + 127                         part of the spine
+``sequencer``   ``u_sequencer.*``                               centre
+``registers``   ``u_ahb_regs.*``                                east end, 8 um
+``l2_west``     ``u_l2_pass.stage_west_q``                      a quarter of the width
+                                                                from the west edge
+``l2_east``     ``u_l2_pass.stage_east_q``                      a quarter of the width
+                                                                from the east edge
+==============  ==============================================  ==========================
+
+The B buffer of column c feeds the four tiles of that column, two north and
+two south of the spine, and its pins are on the north edge, so it sits in
+the north part of the spine. The result buffer of column c collects from
+the same four tiles and drives the south edge, so it sits in the south
+part. The L2 stages split the 295 um path from ``l2_in`` to ``l2_out`` into
+three nearly equal parts.
+
+Pins
+----
+
+=======  ==========================  =====================================  ======
+edge     span                        ports                                  layers
+=======  ==========================  =====================================  ======
+west     the spine                   ``a_data``, ``a_valid``, ``a_ready``,  M4, M6
+                                     ``l2_in``, ``core_clk``,
+                                     ``core_rst_n``
+east     the spine                   ``ahb_*``, ``fab_clk``,                M4, M6
+                                     ``fab_rst_n``, ``l2_out``,
+                                     ``scan_en``, ``scan_in``,
+                                     ``scan_out``
+north    above column c              ``b_data[128c +: 128]``                M5, M7
+north    between columns 1 and 2     ``b_valid``, ``b_ready``               M5, M7
+south    below column c              ``res_data[128c +: 128]``              M5, M7
+south    between columns 1 and 2     ``res_valid``, ``res_ready``           M5, M7
+=======  ==========================  =====================================  ======
+
+Within a span the pins alternate between the two layers and sit on
+tracks. On the west edge ``a_data`` rows 0 and 1 are at the north end and
+rows 2 and 3 at the south end, with ``l2_in`` and ``core_clk`` between them,
+so that ``core_clk`` enters at the middle of the spine. The pins are placed
+by the settings' groups, and the pin stage fails on a port that is in no
+group or in two.
+
+Power grid
+----------
+
+====== ============== ========== ========== ========================================
+layer  direction      width (um) pitch (um) use
+====== ============== ========== ========== ========================================
+M1     horizontal     0.018      row        rails in the spine and channels
+M2     horizontal     0.018      row        rails, joined to M1
+M7     vertical       0.544      10.8       straps over the whole die, joined to
+                                            the M2 rails and the tiles' M6 pins
+M8     horizontal     1.6        10.8       mesh over the whole die
+M9     vertical       1.6        10.8       mesh, the block's supply pins
+====== ============== ========== ========== ========================================
+
+Each pitch holds one VDD and one VSS strap, 5.4 um apart. The tiles' M6
+pins join the M7 straps through vias with a cut pitch of 0.078 um, and M8
+joins M9 with a cut pitch of 0.114 um, because the default via arrays on
+these layers break the rule deck's spacing. The top has not been routed or
+checked against the rule deck yet. The kit gives M8 and M9 no
+resistance, so the grid check sets them to 8.4e-3 and 8.9e-3 ohm per
+square, the values of the extraction rules. The block is fed on its M9
+straps, and the top's share of the static drop is 2.0% of the supply.
+
+The power stage fails unless every supply pin is on VDD or VSS and the
+connectivity check finds every shape of both nets joined.
+
+Scan
+----
+
+Every top flop becomes an SDFH after the floorplan and is stitched by
+location after the first global placement.
+
+=====  ===================  ===================================================
+chain  flops                order
+=====  ===================  ===================================================
+0-6    ``core_clk`` flops   seven stripes from west to east, each run up its
+                            west half and back down its east half in 5.4 um
+                            bands
+7      ``fab_clk`` flops    one chain, and no other chain holds them
+8-71   tile chains          ``scan_in[8 + 4t + k]`` to tile t's chain k, wired
+                            in the RTL and checked to pass through
+=====  ===================  ===================================================
+
+No chain ends on a synchronizer's first stage (``*meta_q*``) or on a flop
+that drives a port. The stitch writes the length, clock and polarity of
+every chain to ``scan_chains.tsv``. SDFH has only an inverted output, so a
+chain of odd length inverts its data.
+
+Most flops sit behind clock gates (5,120 of the 6,430 ``core_clk`` flops in
+the placed top). The stitch takes each flop's clock from the timer, and the
+floorplan check traces each flop's clock pin back through buffers,
+inverters and clock gates to its port.
+
+Clocks
+------
+
+The clock trees are built at the next stage of the flow. This is their
+plan.
+
+``core_clk`` enters at the middle of the west edge of the spine. A trunk
+runs east along the middle of the spine, with a tap under each tile column.
+Each tap feeds a balanced tree to the column's four tile clock pins and to
+the spine's flops under that column. The clock pins of rows 1 and 2 face
+the spine directly, and those of rows 0 and 3 are reached through the inner
+channels. The tiles' own trees add their insertion delay behind the pin,
+which the tile views written after the tile's tree carry, so the top's tree
+reaches the tile pins that much earlier than its own flops. Its skew is
+bounded by ``-max_skew``, and its wires are estimated on M5, because the
+kit's default clock wire has 2.7 times the resistance of M5.
+
+``fab_clk`` enters at the east edge and has a small tree in the east end of
+the spine for its 81 flops, which lie in the ``registers`` box.
+
+``scan_en`` reaches all 6,537 scan enable pins (the flops', the clock
+gates' and the tiles') through a buffer tree that placement repair builds.
+In the placed top it has 547 buffers.
+
+Running the flow
+----------------
+
+The top's targets are in ``flow/siegenite_tc.mk``, which the makefile
+includes. Each ``top-`` target runs the level's own target with
+``DESIGN=siegenite_tc``, through the same rules and stage scripts as the
+tile, and the top's floorplan and pins come from its own scripts in
+``flow/top``. Each stage reads the database of the one before and runs again
+only when the content of its inputs changes. Every stage of the top needs
+the tile's views, which come from the tile's placed database. Before any
+stage of the top, the tile's own rules build that database or bring it up to
+date, so you can start the top from an empty build folder.
+
+=================================  ==============================================
+target                             result in ``build/siegenite_tc``
+=================================  ==============================================
+``make tile-views``                tile LEF, and Liberty at SS, TT and FF, in
+                                   ``build/tile_views``, one session for each
+                                   corner
+``make top-synth``                 ``synth/netlist.v``, with the tile as a black
+                                   box
+``make top-floorplan``             ``floorplan.odb``: die, tiles, rows, taps,
+                                   guides
+``make top-pins``                  ``pins.odb``
+``make top-pdn``                   ``pdn.odb``
+``make top-scan-swap``             ``scan_swap.odb``
+``make top-place-global``          ``place_global.odb``
+``make top-scan-stitch``           ``scan_stitch.odb``,
+                                   ``reports/scan_chains.tsv``
+``make top-place``                 ``place.odb``, ``place.def``, ``place.v`` and
+                                   ``reports/place_timing.txt``
+``make top-picture``               ``place.png`` and ``place_spine.png``
+``make top-check-floorplan``       the floorplan and scan check of ``place.def``
+``make top-check-floorplan-bad``   the same check, which must reject a bad
+                                   floorplan
+``make top-check-endpoints-bad``   the endpoint check, which must reject
+                                   constraints without the bound on
+                                   ``core_rst_n``
+``make top-signoff-early``         the early sign-off of ``place.def``
+=================================  ==============================================
+
+Every layout stage stops on an endpoint that no constraint reaches, on a
+constraint that names nothing, on a tile that is loose, off the grid,
+outside the core or on another tile, and on a supply pin that is on no
+net. The timer lists ``u_reset_sync.meta_q`` as unconstrained because
+``core_rst_n`` has no input delay, yet a ``set_max_delay`` times it. An
+endpoint with a finite slack is therefore accepted and reported as timed
+by a path delay. ``make top-check-endpoints-bad`` removes that bound from a
+copy of the constraints and passes only if the floorplan's endpoint check
+then stops on ``u_reset_sync.meta_q``.
+
+``make top-check-floorplan`` checks the placed top against the settings and
+the routing limits: the rows' utilization (60% at most), the tiles' names,
+orientation and grid, every channel and margin (10 um at most), every pin's
+edge, span and layer, the routing and supply layers, the taps of every row,
+vias from M6 to M7 on every tile's VDD and VSS, the eight top chains with
+their clocks and ends, and the 64 tile chains. The tile is checked by the
+same script against its own settings. ``make top-check-floorplan-bad`` runs
+it on a generated floorplan with known faults, clock gates among its cells
+(``tests/cases/floorplan_top_bad``), and passes only if the check rejects it
+for each fault that the case lists.
+
+Results
+-------
+
+At the placed top, at SS with the tiles' SS view and ideal clocks:
+
+==============================  ==========
+figure                          value
+==============================  ==========
+worst setup slack               +85.0 ps
+total negative slack            0
+worst hold slack                -6.2 ps
+cells placed                    5,786 um2
+rows filled                     30.8%
+largest legalizing move         36.0 um
+==============================  ==========
+
+The tightest paths run from ``b_valid`` to the registers that it enables
+across the spine: the open set count of the registers and ``a_ready``. The
+hold misses are on the A tail registers, whose inputs have a minimum delay
+of 0, and are left to hold repair after the clock tree.

@@ -1,0 +1,51 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage pins
+
+# Join the supply pins, the tiles' included
+add_global_connection -net $supply_power -pin_pattern "^${supply_power}\$" -power
+add_global_connection -net $supply_ground -pin_pattern "^${supply_ground}\$" -ground
+global_connect
+set_voltage_domain -name CORE -power $supply_power -ground $supply_ground
+
+# Lay rails and straps
+# The straps on the supply pin layer become the block's supply pins, where it is fed.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach {layer options} $rails {
+  add_pdn_stripe -grid core -layer $layer {*}$options -followpins
+}
+foreach {layer options} $straps {
+  add_pdn_stripe -grid core -layer $layer {*}$options
+}
+foreach connect $grid_connects {
+  add_pdn_connect -grid core -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+}
+
+# Join the tiles' supply pins to the straps above them
+if {[info exists tile_master]} {
+  define_pdn_grid -name tiles -macro -cells $tile_master
+  foreach connect $tile_connects {
+    add_pdn_connect -grid tiles -layers [lrange $connect 0 1] {*}[lrange $connect 2 end]
+  }
+}
+pdngen
+
+check_supply_pins
+check_macros
+
+# Check that every supply pin reaches the straps
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+foreach net [list $supply_power $supply_ground] {
+  utl::teeStringBegin
+  set status [catch {check_power_grid -net $net -error_file $report_dir/grid_$net.txt} message]
+  set text [utl::teeStringEnd]
+  if {$status || [regexp -nocase {unconnected|not connected} $text]} {
+    fail "the $net grid leaves pins unconnected: $message\n$text"
+  }
+  step "check: every $net pin reaches the grid"
+}
+
+save_stage pdn
