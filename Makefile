@@ -117,6 +117,14 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def $($(DESIGN)_PICTURE)
 	$(call timed,picture,DEF_FILE=$< IMAGE_FILE=$@ $($(DESIGN)_PICTURE_ENV) $(call run_openroad,$($(DESIGN)_PICTURE)))
 
+# Small picture of the placed top for the README, written by the top's picture script
+.PHONY: readme-picture
+readme-picture:
+	$(MAKE) DESIGN=siegenite_tc build/siegenite_tc/place.def
+	mkdir -p doc/images
+	DESIGN=siegenite_tc DEF_FILE=build/siegenite_tc/place.def IMAGE_FILE=doc/images/siegenite_tc_place.png IMAGE_WIDTH=360 \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF_LVT) $(TILE_LEF)" $(call run_openroad,flow/top/picture.tcl)
+
 # Run a check that must reject its bad case, and must report every expected reason:
 # $(call expect_failure,NAME,COMMAND,EXPECTED,WHAT)
 define expect_failure

@@ -10,8 +10,12 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # Draw the whole die, then the spine between the tiles of rows 1 and 2
 # The supply straps cover the cells at this scale, so they are left out.
 set hide {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 800 {*}$hide $::env(IMAGE_FILE)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 800}]
+save_image -width $width {*}$hide $::env(IMAGE_FILE)
 puts "wrote $::env(IMAGE_FILE)"
+if {![info exists ::env(SPINE_IMAGE_FILE)]} {
+  exit
+}
 
 set spine_bottom 0
 set spine_top 0

@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+Siegenite-TC is delivered as one hard macro, ``siegenite_tc``, with its GDS,
+LEF abstract, Liberty views at the SS and FF corners, netlist, SPEF and SDC
+by mode. It sits in the compute core between the operand buffers (west and
+north) and writeback (south), and carries the L2 read-return bus from west
+to east.
+
+Views
+-----
+
+============================  ==============================================
+view                          use
+============================  ==============================================
+GDS                           merged top and tile layout
+LEF                           abstract for placement and routing at the core
+Liberty SS, FF                timing of the macro's ports at each corner
+netlist                       final netlist for gate-level simulation
+SPEF                          parasitics of the top level
+SDC, ``func`` and ``shift``   the constraints the macro was closed with
+tile LEF abstract             the hardened tile, for flat timing and debug
+============================  ==============================================
+
+``make views`` builds them from a clean checkout with the installed tools.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (900 MHz) enters at the west edge beside the spine and
+``fab_clk`` (400 MHz) at the east edge. The two are asynchronous, and every
+crossing inside the macro is synchronized, so you need no relation between
+them. In shift mode both run at 100 MHz with ``scan_en`` held at 1.
+
+``core_rst_n`` can be asserted and released at any time. It passes a
+two-flop synchronizer, and the pulse must cover two ``core_clk`` edges. A
+pulse of eight edges or more is needed at power-up, so that the count of
+completed sets starts from a known state. ``fab_rst_n`` is the AHB-Lite
+HRESETn: you must release it synchronously to ``fab_clk``, and it is timed
+like the other AHB inputs.
+
+Ports and timing
+----------------
+
+The port budgets are the macro's part of each path, counted from the mean
+arrival of the clock at the macro's registers:
+
+==============================  ======  =======  ==========================
+interface                       input   output   edge
+==============================  ======  =======  ==========================
+A (``a_*``)                     500 ps  500 ps   west
+B (``b_*``)                     555 ps  555 ps   north, above each column
+results (``res_*``)             500 ps  500 ps   south, below each column
+L2 bus (``l2_*``)               555 ps  555 ps   west in, east out
+AHB-Lite (``ahb_*``)            1.0 ns  1.0 ns   east
+scan (``scan_*``, shift mode)   4.0 ns  4.0 ns   east
+==============================  ======  =======  ==========================
+
+Inputs are characterized with a BUFx4 driver and outputs with a 10 fF load.
+``a_ready``, ``b_ready`` and ``res_valid`` come from flops and depend on no
+input in the same cycle, so the source and the sink can register them.
+
+Power
+-----
+
+The macro is fed on its M9 straps, where the core's grid attaches. The
+3% static drop per rail is shared as 1.0% in the tile and 2.0% at the top,
+so your grid must hold its own drop to the M9 pins within the core's share.
+M8 and M9 inside the outline carry only power.
+
+Scan
+----
+
+The macro has 72 scan chains: eight of the top and four in each tile. Chain
+7 holds every ``fab_clk`` flop, and the other chains hold only ``core_clk``
+flops. ASAP7's scan flop has only an inverted output, so a chain can invert
+its data; the scan report lists each chain's length and polarity.
