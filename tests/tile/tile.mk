@@ -18,5 +18,6 @@ tile-test: $(TILE_TB_BUILD)/Vtc_tile_tb
 
 $(TILE_TB_BUILD)/Vtc_tile_tb: $(TILE_TB_FILES) tests/tile/tile.mk
 	@echo "tile-test: building the testbench in $(TILE_TB_BUILD)"
+	mkdir -p $(TILE_TB_BUILD)
 	$(VERILATOR) --binary --timing -j $(TILE_TB_JOBS) --top-module tc_tile_tb \
 	  -Mdir $(TILE_TB_BUILD) $(TILE_TB_FILES)
