@@ -7,6 +7,11 @@ SHELL := bash
 
 include tools/tools.mk
 
+# Kit files of extraction and GDS
+RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
+CELL_GDS   := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 DESIGN ?= tc_tile
 
 # Tile
@@ -41,13 +46,14 @@ NETLIST      := $(SYNTH_DIR)/netlist.v
 
 # Layout inputs
 LIB_FILES  := $(LIBS_SS_LVT) $(MACRO_LIBS)
+LIB_FILES_FF := $(LIBS_FF_LVT) $($(DESIGN)_MACRO_LIBS_FF)
 LEF_FILES  := $(TECH_LEF) $(CELL_LEF_LVT) $($(DESIGN)_MACRO_LEFS)
 SCAN_MAP   := DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
               DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 
 export DESIGN RTL_FILES SDC_FILE KEEP_MODULES BLACKBOXES MACRO_LIBS SETTINGS SYNTH_DIR NETLIST THREADS
-export SYNTH_LIBS LIB_FILES LEF_FILES DONT_USE_CELLS SCAN_MAP SDC_INCLUDE_DIR PLATFORM_DIR
-export TRACKS_TCL WIRE_RC_TCL
+export SYNTH_LIBS LIB_FILES LIB_FILES_FF LEF_FILES DONT_USE_CELLS SCAN_MAP SDC_INCLUDE_DIR PLATFORM_DIR
+export TRACKS_TCL WIRE_RC_TCL RCX_RULES
 export BUILD_DIR := $(BUILD)
 
 # Rewrite a sum of inputs only when their content or settings change, so that a stage
@@ -109,6 +115,23 @@ $(eval $(call layout_stage,scan_stitch,$(call stage_script,scan_stitch),$(BUILD)
 $(eval $(call layout_stage,place,$(call stage_script,place_detail),$(BUILD)/scan_stitch.odb))
 
 $(BUILD)/place.def $(BUILD)/place.v: $(BUILD)/place.odb
+
+# Clock tree, routing and fill, timed at both corners
+$(eval $(call layout_stage,cts,$(call stage_script,cts),$(BUILD)/place.odb $(LIB_FILES_FF)))
+$(eval $(call layout_stage,route_global,$(call stage_script,route_global),$(BUILD)/cts.odb $(LIB_FILES_FF)))
+$(eval $(call layout_stage,route_detail,$(call stage_script,route_detail),$(BUILD)/route_global.odb \
+  $(LIB_FILES_FF) $(RCX_RULES)))
+$(eval $(call layout_stage,final,$(call stage_script,finish),$(BUILD)/route_detail.odb $(LIB_FILES_FF) $(RCX_RULES)))
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# Layout in GDS, the kit's cells merged in
+.PHONY: gds
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/def_to_gds.py $(CELL_GDS) $(LAYER_TECH) $(LEF_FILES)
+	$(call timed,gds,DEF_FILE=$< GDS_FILE=$@ CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
+	  $(KLAYOUT) -zz -r scripts/def_to_gds.py)
 
 # Picture of the placed layout
 .PHONY: picture

@@ -17,9 +17,20 @@ proc fail {text} {
   exit 1
 }
 
-proc read_libraries {} {
+# Read the slow libraries, or with corners the slow and the fast ones
+proc read_libraries {{corners 0}} {
+  if {!$corners} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners ss ff
   foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(LIB_FILES_FF) {
+    read_liberty -corner ff $lib
   }
 }
 
@@ -32,13 +43,20 @@ proc read_constraints {} {
   if {[llength $missing]} {
     fail "the constraints name [llength $missing] objects that the design lacks:\n[join $missing \n]"
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {[info exists ::clock_max_slew]} {
+    set_max_transition $::clock_max_slew -clock_path [all_clocks]
+  }
   source $::env(WIRE_RC_TCL)
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc load_stage {stage} {
+# Load a stage's database, at both corners once the clock tree is built
+proc load_stage {stage {corners 0}} {
   step "load $stage"
-  read_libraries
+  read_libraries $corners
   read_db $::build_dir/$stage.odb
   read_constraints
 }
@@ -241,4 +259,89 @@ proc report_stage {stage} {
   puts $channel [format "utilization %.4f" [expr {$logic / $rows}]]
   close $channel
   step [format "utilization %.1f%% of the rows (%.1f of %.1f um2)" [expr {100 * $logic / $rows}] $logic $rows]
+}
+
+# Fail on an illegal placement
+proc check_legal {} {
+  utl::teeStringBegin
+  check_placement -verbose
+  set text [utl::teeStringEnd]
+  if {[regexp -nocase {violation|fail|error} $text]} {
+    fail "placement is not legal"
+  }
+  step "check: placement is legal"
+}
+
+# Append one figure to a stage's report
+proc report_figure {stage name value} {
+  set channel [open $::report_dir/$stage.txt a]
+  puts $channel "$name $value"
+  close $channel
+}
+
+# Report slack at each corner, the clock's insertion delay and skew, and the share of SLVT cells
+# Latency and skew are taken over the register clock pins, the skew as the latest late arrival
+# less the earliest early one. The figures go to STAGE_timing.txt.
+proc report_timing_figures {stage} {
+  set lines {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    utl::teeStringBegin
+    report_clock_latency -scenes $corner -digits 1
+    set text [utl::teeStringEnd]
+    if {![regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s+(-?[\d.]+)\s+skew} $text -> early late skew]} {
+      fail "no clock latency could be read at $corner"
+    }
+    lappend lines [format "setup_wns_%s_ps %.1f" $corner $setup] [format "setup_tns_%s_ps %.1f" $corner $tns] \
+      [format "hold_wns_%s_ps %.1f" $corner $hold] [format "clock_latency_%s_ps %.1f %.1f" $corner $early $late] \
+      [format "clock_skew_%s_ps %.1f" $corner $skew]
+    step [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, clock %.1f to %.1f ps, skew %.1f ps" \
+      $corner $setup $tns $hold $early $late $skew]
+  }
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
+  }
+  lappend lines "cells $cells" [format "slvt_share %.4f" [expr {double($slvt) / $cells}]]
+  step [format "%d cells, %.1f%% of them SLVT" $cells [expr {100.0 * $slvt / $cells}]]
+  set channel [open $::report_dir/${stage}_timing.txt w]
+  puts $channel [join $lines \n]
+  close $channel
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    report_checks -path_delay max -scenes $corner -group_path_count $::report_paths -format end \
+      > $::report_dir/${stage}_setup_$corner.txt
+    report_checks -path_delay min -scenes $corner -group_path_count $::report_paths -format end \
+      > $::report_dir/${stage}_hold_$corner.txt
+  }
+  report_checks -path_delay max -fields {fanout cap slew} > $::report_dir/${stage}_paths.txt
+}
+
+# Extract the routed wires and time them at every corner
+# The timer takes the extraction only through a SPEF file, which is read once for each corner.
+proc read_extracted {stage} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build_dir/$stage.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::build_dir/$stage.spef
+  }
+  step "extracted the wires into $::build_dir/$stage.spef"
+}
+
+# Count the markers of a rule check report
+proc count_violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {violation type} [read $channel]]
+  close $channel
+  return $count
 }

@@ -1,8 +1,8 @@
 # Top level
 
 # Tile views
-# They come from the tile's placed database, which the tile's own rules bring up to date first.
-TILE_DB     := build/tc_tile/place.odb
+# They come from the tile's final routed database, which the tile's own rules bring up to date first.
+TILE_DB     := build/tc_tile/final.odb
 TILE_VIEWS  := build/tile_views
 TILE_LEF    := $(TILE_VIEWS)/tc_tile.lef
 TILE_LIB_SS := $(TILE_VIEWS)/tc_tile_ss.lib
@@ -17,6 +17,7 @@ siegenite_tc_RTL        := $(addprefix rtl/,tc_clock_gate.sv tc_sync.sv tc_reset
 siegenite_tc_SDC        := constraints/siegenite_tc_func.sdc
 siegenite_tc_BLACKBOXES := tc_tile
 siegenite_tc_MACRO_LIBS := $(TILE_LIB_SS)
+siegenite_tc_MACRO_LIBS_FF := $(TILE_LIB_FF)
 siegenite_tc_MACRO_LEFS := $(TILE_LEF)
 siegenite_tc_CLOCKS     := core_clk fab_clk
 siegenite_tc_SCRIPT_DIR := flow/top
@@ -36,17 +37,17 @@ TOP_TARGETS := $(addprefix top-,synth floorplan pins pdn scan-swap place-global 
 $(TOP_TARGETS): top-%:
 	$(MAKE) DESIGN=siegenite_tc $*
 
-# Bring the placed tile up to date with the tile's own rules
+# Bring the routed tile up to date with the tile's own rules
 ifneq ($(DESIGN),tc_tile)
 $(TILE_DB): FORCE
-	$(MAKE) DESIGN=tc_tile place
+	$(MAKE) DESIGN=tc_tile final
 endif
 
 .PHONY: tile-views
 tile-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
 
-$(TILE_SUM): $(TILE_DB) $(TILE_SDC) FORCE
-	@$(call content_sum,$(TILE_DB) $(TILE_SDC),tc_tile $(TOOL_VERSIONS),$@)
+$(TILE_SUM): $(TILE_DB) $(TILE_SDC) $(RCX_RULES) FORCE
+	@$(call content_sum,$(TILE_DB) $(TILE_SDC) $(RCX_RULES),tc_tile $(TOOL_VERSIONS),$@)
 
 # Write each corner's timing view in a session of its own, the abstract with the slow one
 TILE_CORNER_LIBS_ss := $(LIBS_SS_LVT)

@@ -57,3 +57,31 @@ set repair_setup     1
 set setup_margin     0
 set max_displacement 20
 set report_paths     20
+
+# Clock tree
+# Clock wires are estimated on M5, in the middle of the clock layers, because the kit's default clock
+# wire has 2.7 times its resistance and would make the tree deeper than it needs to be.
+set cts_wire_layer   M5
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+set cts_buffers      {BUFx12f_ASAP7_75t_L}
+set cts_max_skew     30
+set clock_gate_cells ICG*
+set clock_gate_output GCLK
+
+# Clock slew
+# The limit holds at SS, so that the clock pins stay well inside sign-off's 60 ps at TT.
+set clock_max_slew   60
+
+# Timing repair behind the tree
+set hold_margin      6
+
+# Global routing
+set route_adjustments {M2-M6 0.25}
+
+# Detailed routing
+set route_iterations 64
+
+# Fill
+# Decap cells carry M1 shapes that can break spacing to wires laid before them, so the rows are filled
+# with plain fill cells after routing.
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -9,7 +9,7 @@ set corner $::env(VIEW_CORNER)
 file mkdir $view_dir
 set_thread_count $::env(THREADS)
 
-# Read the placed tile at one corner
+# Read the routed tile at one corner
 # Each corner gets a session of its own, because with several corners loaded the fast view takes the
 # slow clock-to-output.
 step "corner $corner from $::env(TILE_DB)"
@@ -18,12 +18,20 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(TILE_DB)
 
-# Read the constraints without input drivers
-# The timing model would count the clock port's driving cell into every arc.
+# Read the constraints without input drivers, behind the built tree
+# The timing model would count the clock port's driving cell into every arc. The port budgets count
+# from the tree's mean arrival, and the tree's insertion delay goes into the arcs.
 set ::skip_driving_cells 1
+set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-source $::env(WIRE_RC_TCL)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Extract the wires
+# The timer takes the extraction through a SPEF file.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/tc_tile_$corner.spef
+read_spef $view_dir/tc_tile_$corner.spef
+report_clock_latency -digits 1
 
 # Write the timing view
 write_timing_model -library_name tc_tile_$corner -cell_name tc_tile $view_dir/tc_tile_$corner.lib
