@@ -241,3 +241,5 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
