@@ -321,9 +321,20 @@ module tc_ahb_regs #(
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts clear in simulation, so that a random start state raises no alarm before
+  // the reset has acted. Synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_armed) begin
       assert (!(set_done && (open_sets_q == 4'd0))) else $error("set completed with no set open");
       assert (!(set_start && (open_sets_q == 4'd15))) else $error("open set count overflow");
     end

@@ -220,9 +220,20 @@ module tc_operand_bcast (
     b_tail_q <= b_data;
   end
 
+  // Arm the checks at the first reset
+  // The flag starts clear in simulation, so that a random start state raises no alarm before
+  // the reset has acted. Synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check invariants
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(a_push && (a_count_q == 2'd2))) else $error("port A buffer overflow");
       assert (!(b_push && (b_count_q == 2'd2))) else $error("port B buffer overflow");
       assert (!(issue && ((a_count_q == 2'd0) || (b_count_q == 2'd0)))) else $error("issue from an empty buffer");

@@ -216,9 +216,20 @@ module tc_result_drain (
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts clear in simulation, so that a random start state raises no alarm before
+  // the reset has acted. Synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check invariants
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(arrive && (queue_count_q == 3'(QUEUE_DEPTH)))) else $error("result buffer overflow");
       assert (!(drain_go && (credit_q == 3'd0))) else $error("drain without a credit");
       assert ({1'b0, credit_q} + {3'd0, drain_valid_q} + {3'd0, drain_pin_q} + {3'd0, drain_read_q}

@@ -90,9 +90,20 @@ module tc_sequencer (
     end
   end
 
+  // Arm the checks at the first reset
+  // The flag starts clear in simulation, so that a random start state raises no alarm before
+  // the reset has acted. Synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check invariants
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (blocked_q == (first_q && undrained_q[slot_q])) else $error("step-0 hold out of step");
       assert (!(issue && first_q && undrained_q[slot_q])) else $error("step 0 issued onto an undrained slot");
       assert (!(issue && on_last_step && undrained_q[slot_q])) else $error("last step issued onto an undrained slot");

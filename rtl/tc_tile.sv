@@ -264,8 +264,19 @@ module tc_tile (
   logic [7:0]      read_pending;
   logic [7:0][3:0] read_age;
 
+  // Arm the checks at the first reset
+  // The flag starts clear in simulation, so that a random start state raises no alarm before
+  // the reset has acted. Synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (reset_n && checks_armed) begin
       for (int s = 0; s < 8; s++) begin
         if (valid_pipe[8] && slot_pipe[8] == 3'(s)) begin
           assert (input_pending[s] && input_age[s] < 4'd10)
