@@ -26,10 +26,13 @@ run_step() {
   fi
 }
 
+# Function checks of the sign-off command, coverage included
+function_checks=lock,design,bench,coverage,mutants
+
 run_step model-check make model-check
 run_step tile-bench make tile-bench
-run_step signoff-tile-function make signoff-function DESIGN=tc_tile
-run_step signoff-top-function make signoff-function DESIGN=siegenite_tc
+run_step signoff-tile-function make signoff-function DESIGN=tc_tile SIGNOFF_FUNCTION_CHECKS=$function_checks
+run_step signoff-top-function make signoff-function DESIGN=siegenite_tc SIGNOFF_FUNCTION_CHECKS=$function_checks
 run_step tile-place make DESIGN=tc_tile place
 run_step tile-equiv make DESIGN=tc_tile equiv
 run_step tile-equiv-mutant make DESIGN=tc_tile equiv-mutant
@@ -42,6 +45,7 @@ run_step top-floorplan make top-check-floorplan
 run_step top-floorplan-bad make top-check-floorplan-bad
 run_step top-endpoints-bad make top-check-endpoints-bad
 run_step top-early make signoff-early DESIGN=siegenite_tc
+run_step own-checks make checks
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
