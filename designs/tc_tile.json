@@ -49,7 +49,8 @@
    "+test=core_reset +seed=8",
    "+test=fab_reset +seed=9",
    "+test=regmap +seed=10",
-   "+test=latency +seed=11"
+   "+test=latency +seed=11",
+   "+test=soak +seed=12"
   ]
  },
  "spec": "doc/specification.rst",
