@@ -2,12 +2,13 @@ Verification
 ============
 
 Siegenite-TC is verified by its testbenches, the equivalence checks of each
-netlist and the sign-off command. The project's own checks below cover three
-things that these leave open: the scan chains as the layout stitched them,
-the block's behaviour from an unknown power-up state, and the share of SLVT
-cells in each partition. Each check is a make target, writes into
-``build/checks/`` and has a bad case under ``tests/cases/`` that it must
-reject. ``tools/README.rst`` names the simulator.
+netlist and the sign-off command. The project's own checks below cover what
+these leave open: the scan chains as the layout stitched them, the block's
+behaviour from an unknown power-up state, the share of SLVT cells in each
+partition, the top's flat timing against its timing with the tile views,
+and the latency and skew of the clock trees. Each check is a make target,
+writes into ``build/checks/`` and has a bad case under ``tests/cases/``
+that it must reject. ``tools/README.rst`` names the simulator.
 
 Own checks
 ----------
@@ -26,6 +27,10 @@ target                       runs                                         passes
 ``check-reset-netlist``      the same testbench on the top's netlist      as above
                              with the tile's netlist linked in
 ``check-vt``                 a count of the level's cells by threshold    at most 25% of the cells are SLVT
+``check-flat-timing``        the top timed with the tile views and flat,  no compared path is more than
+                             at SS for setup and at FF for hold           10 ps worse flat
+``clock-report``             latency of each clock at the level's         skew at most 5% and latency at
+                             register clock pins, at SS and FF            most 30% of the clock's period
 ===========================  ===========================================  ==================================
 
 ``check-scan``, ``check-scan-verilator`` and ``check-vt`` check the tile by
@@ -33,7 +38,8 @@ default, and the top with ``DESIGN=siegenite_tc`` or as ``top-check-scan``,
 ``top-check-scan-verilator`` and ``top-check-vt``. They read the placed
 netlist, ``build/DESIGN/place.v``. Set ``CHECK_STAGE=final`` to check the
 routed one. ``make checks`` runs every own check on both levels, with its bad
-cases, except the Verilator runs, which take minutes to build.
+cases, except the Verilator runs, which take minutes to build, and the two
+timing checks, which need the routed layouts.
 
 Scan shift
 ~~~~~~~~~~
@@ -106,12 +112,170 @@ more than 25% of them are SLVT. Taps, fill and decap cells are left out.
 At the top, the tile instances are counted in the tile's own partition and
 not in the top's. A cell of any other name fails the check.
 
+Flat against abstract timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is laid out and signed off with each tile as its Liberty view,
+which the tile's own rules write from the routed tile into
+``build/tile_views``. Flat timing of the array must be at most 10 ps worse
+than this abstract timing on the worst 100 paths. ``make
+check-flat-timing`` runs ``scripts/flat_timing.tcl`` in the router's timer
+to show it, in two sessions that read the same netlist and wires of the
+top:
+
+#. The abstract session links the top with the tile views at SS and FF and
+   writes three sets of 100 paths, one for each endpoint, for setup at SS
+   and for hold at FF: the worst overall, the worst between registers, and
+   the worst that cross a tile's pins (those that end at a tile input and
+   those that start at a tile output).
+#. The flat session links the tile's routed netlist into all sixteen
+   instances and reads the tile's SPEF into each of them with ``read_spef
+   -path``. For each endpoint of the abstract sets it finds the worst path
+   to that endpoint, or through that tile pin, and compares the slacks.
+   It then lists its own worst 100 paths between registers and marks each
+   as found among the abstract endpoints, not found, or inside one tile,
+   where the abstract run cannot see it.
+
+The check fails when any compared path is more than 10 ps worse flat. It
+prints the largest difference at each corner as ``FIGURE
+flat_minus_abstract_setup_ss_ps`` and ``FIGURE
+flat_minus_abstract_hold_ff_ps``, and writes the tables
+``abstract_setup.tsv``, ``compare_setup.tsv`` and ``flat_setup.tsv`` (and
+the same for hold) into ``build/checks/timing/flat_STAGE/``.
+
+Both sessions propagate the clocks through both levels' trees. They read
+the top's constraints without ``clock_tree_built``, so the port budgets
+count from the clock edge and not from the register nearest the mean
+arrival. That register would move in the flat run, because the tiles'
+registers join the mean there. Paths from and to the top's ports therefore
+have other slacks here than in the layout's reports and in sign-off, but
+the same in both sessions, and the set between registers is free of them.
+
+``FLAT_STAGE`` selects the top's layout:
+
+==================  ==========================================  ==========================================
+input               ``FLAT_STAGE=final`` (default)              ``FLAT_STAGE=cts``, ``route_global`` or
+                                                                ``route_detail``
+==================  ==========================================  ==========================================
+top netlist         ``build/siegenite_tc/final.v``              written from the stage's database
+top wires           ``build/siegenite_tc/final.spef``           estimated from the placement, with clock
+                                                                wires on M5 as in the clock tree stage
+tile netlist        ``build/tc_tile/final.v``                   the same
+tile wires          ``build/tc_tile/final.spef``, at both       the same
+                    corners
+tile views          ``build/tile_views/tc_tile_ss.lib`` and     the same
+                    ``tc_tile_ff.lib``
+==================  ==========================================  ==========================================
+
+Stages before the clock tree are refused, because an unbuffered clock net
+cannot be compared with the views' latencies. Before the top is routed, a
+third session writes the stage's netlist and estimated wires first.
+
+A sign-off run's ``layout/final.v`` and ``parasitics/SS.spef`` and
+``FF.spef`` can stand in for the flow's files. Set ``TILE_FINAL_NETLIST``,
+``TILE_FINAL_SPEF_SS`` and ``TILE_FINAL_SPEF_FF`` for the tile, and
+``TOP_FINAL_NETLIST``, ``TOP_FINAL_SPEF_SS`` and ``TOP_FINAL_SPEF_FF`` for
+the top. Both timing checks take the same variables.
+
+The check starts no layout run. It reads these files as they stand and
+fails on any that is missing, and on tile views that were not written from
+the tile's present database, so run ``make DESIGN=tc_tile final
+tile-views`` and the top's stage first.
+
+The check was run as ``make check-flat-timing`` on 4 threads, in 26 s, on
+the first routed top (``final.v`` and ``final.spef`` as the top's flow wrote
+them, 53,515 cells) and the tile and views of "Tile from placement to GDS,
+first run". A second run read the tile's netlist and SPEF from the tile's
+sign-off run of the same layout instead:
+
+==============================================  =========  =========
+figure                                          setup, SS  hold, FF
+==============================================  =========  =========
+largest flat minus abstract (ps)                +0.52      +0.59
+the same with sign-off's tile extraction (ps)   +3.77      +1.65
+compared paths                                  300        300
+flat worst 100 between registers, in a tile     100        100
+worst flat slack between registers (ps)         +90.63     +7.81
+==============================================  =========  =========
+
+The largest setup difference is at ``u_tile_2_3/op_a[76]`` and the largest
+hold difference at ``u_result_drain.queue_q[4].word_q[88]``, a result
+buffer flop fed by a tile output register. The views were written from the
+flow's own extraction of the tile, so sign-off's extraction moves the flat
+run further from them, by up to 3.77 ps at ``scan_out[49]``. Before the top
+was routed, the same check on its clock tree database with estimated wires
+gave +0.44 ps and +0.53 ps.
+
+Clock latency and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` for the tile, and
+``make top-clock-report`` for the top. Each corner (SS, then FF) gets a
+session of its own, which reads the level's routed netlist and SPEF,
+propagates the clocks and takes the derates off, so that the figures are
+those of the trees themselves. For every register clock pin of each clock
+it reads the early and late arrival of the rising edge. Clock gates are
+not counted as registers. The minimum is the earliest early arrival, the
+maximum the latest late one, and the skew their difference. The mean is
+taken over the midpoints of each pin's early and late arrival.
+
+The top is timed flat, with the tile's netlist and SPEF in every instance
+as in the flat timing check. Its figures take the top's own registers and
+the tiles' pin registers, because the top's paths run between these two.
+A pin register is one that a tile's ``op_valid``, ``op_slot``,
+``op_first``, ``op_a``, ``op_b``, ``drain_valid`` or ``drain_slot`` feeds,
+or one that drives ``res_data``. The tiles' other registers are reported
+on a line of their own. ``CLOCK_STAGE`` selects the top's layout as
+``FLAT_STAGE`` does.
+
+The report fails when a register is clocked by none of the level's clocks
+on a rising edge. Each clock passes when, at both corners:
+
+==================  ===================  ==========  ==========
+figure              limit                core_clk    fab_clk
+==================  ===================  ==========  ==========
+skew                5% of the period     55.6 ps     125 ps
+latency, maximum    30% of the period    333.3 ps    750 ps
+==================  ===================  ==========  ==========
+
+The latency is bounded because the 5% derates turn every 100 ps of clock
+path that a launch and a capture do not share into up to 10 ps of lost
+slack. The figures are printed as ``FIGURE LEVEL_CLOCK_CORNER_skew_ps``,
+``..._latency_max_ps``, ``..._latency_min_ps`` and
+``..._latency_mean_ps``, and each pin's arrivals go to
+``latency_CORNER.tsv`` in ``build/checks/timing/clocks_LEVEL_STAGE/``.
+
+The tile was run as ``make clock-report`` on its routed layout of "Tile
+from placement to GDS, first run", and the top as ``make
+top-clock-report`` on the first routed top, as in the flat timing check.
+They ran on 4 threads, in 2 s and 25 s.
+
+=============================  =========  ============  ============  =========  =========
+level, clock, corner           registers  minimum (ps)  maximum (ps)  mean (ps)  skew (ps)
+=============================  =========  ============  ============  =========  =========
+tile, ``core_clk``, SS         2,721      125.1         145.3         133.6      20.2
+tile, ``core_clk``, FF         2,721      74.1          85.1          79.9       10.9
+top, ``core_clk``, SS          11,182     297.3         341.5         318.1      44.2
+top, ``core_clk``, FF          11,182     185.3         214.3         199.3      29.0
+top, ``fab_clk``, SS           81         53.7          59.7          56.7       6.0
+top, ``fab_clk``, FF           81         32.0          35.8          33.9       3.8
+=============================  =========  ============  ============  =========  =========
+
+The tile passes. The top fails on the latency of ``core_clk`` at SS, 341.5
+ps against 333.3 ps, and passes on skew. Of its 11,182 ``core_clk``
+registers, 6,430 are its own (301.7 to 341.5 ps at SS) and 4,752 are the
+tiles' pin registers (297.3 to 337.5 ps). The tiles' other 38,784
+registers lie between 295.9 and 341.6 ps. The layout's own figures count
+the derates, so they are wider than these.
+
 Bad cases
 ---------
 
 Each check must reject its bad case and report every reason listed beside
 it. ``make check-scan-bad check-scan-verilator-bad check-reset-bad
-check-reset-netlist-bad check-vt-bad`` runs them.
+check-reset-netlist-bad check-vt-bad`` runs them, and ``make
+check-flat-timing-bad clock-report-bad`` the two timing cases, with the
+same ``FLAT_STAGE`` as the check.
 
 ===========================  ====================================================================
 case                         content
@@ -124,7 +288,22 @@ case                         content
                              the RTL, and ``netlist_edit.py`` feeds the same flop of the top's
                              netlist its own output
 ``vt_share_bad``             a small netlist of eight cells, four of them SLVT
+``flat_timing_bad``          ``shift_view.py`` copies the tile views at run time with every setup
+                             table of the SS view and every hold table of the FF view 30 ps lower,
+                             so that the abstract run is 30 ps too optimistic at each pin register
+``clock_report_bad``         ``resistive_net.py`` copies the tile's SPEF at run time with the 28
+                             resistors of the clock leaf net ``clknet_leaf_0_core_clk`` a hundred
+                             times as large, and ``remove_buffer.py`` copies the tile's netlist
+                             without the clock buffer ``clkbuf_leaf_3_core_clk``
 ===========================  ====================================================================
+
+On the first routed top, the flat timing check found the shifted views up
+to 30.52 ps optimistic at SS and 29.45 ps at FF, on 36 and 64 of the 300
+compared paths. The resistive clock net gave the tile a
+skew of 454.9 ps at SS and 444.7 ps at FF. With the resistors ten times as
+large, the skew was 59.8 ps at SS and 54.2 ps at FF, so that only the SS
+limit was exceeded. Without the buffer, 57 of the tile's 2,721 registers
+had no clock.
 
 What the checks leave out
 -------------------------
@@ -144,3 +323,15 @@ are left to that testbench.
 
 The SLVT count reads cell names only. It does not weigh cells by area or
 leakage.
+
+The flat timing check compares functional mode only, setup at SS and hold
+at FF. TT, the shift mode and crosstalk are not timed. It compares the
+worst slack at each endpoint, or through each tile pin, and not the same
+path from end to end. Ports are timed with budgets from the clock edge, as
+above. The tile's SPEF is one extraction, read at both corners, as the
+tile's views were written. The top's own wires are the flow's extraction,
+not yet sign-off's.
+
+The clock report times the rising edge only, without derates or
+uncertainty. The tiles' pin registers are the first registers behind the
+named pins, found by tracing the timing graph.

@@ -204,3 +204,139 @@ checks:
 	$(MAKE) DESIGN=siegenite_tc check-scan check-vt
 	$(MAKE) check-reset check-reset-netlist
 	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad
+
+# Flat against abstract timing of the top
+# The top is read as routed (FLAT_STAGE=final), or from the database of a stage after the clock tree
+# (FLAT_STAGE=cts, route_global or route_detail), with its wires estimated from the placement.
+TIMING_DIR        := $(CHECK_ROOT)/timing
+FLAT_STAGE        ?= final
+FLAT_DIR          := $(TIMING_DIR)/flat_$(FLAT_STAGE)
+FLAT_TOP          := siegenite_tc
+# A sign-off run's layout/final.v and parasitics/CORNER.spef can stand in for the flow's files.
+TILE_FINAL_NETLIST ?= build/$(CHECK_TILE)/final.v
+TILE_FINAL_SPEF_SS ?= build/$(CHECK_TILE)/final.spef
+TILE_FINAL_SPEF_FF ?= build/$(CHECK_TILE)/final.spef
+TOP_FINAL_NETLIST ?= build/$(FLAT_TOP)/final.v
+TOP_FINAL_SPEF_SS ?= build/$(FLAT_TOP)/final.spef
+TOP_FINAL_SPEF_FF ?= build/$(FLAT_TOP)/final.spef
+FLAT_LIMIT_PS     ?= 10
+FLAT_PATH_COUNT   ?= 100
+ifeq ($(filter final cts route_global route_detail,$(FLAT_STAGE)),)
+$(if $(filter check-flat-timing%,$(MAKECMDGOALS)),$(error FLAT_STAGE=$(FLAT_STAGE): the top has no clock tree before cts, so flat and abstract timing can't be compared))
+endif
+
+# Top's netlist and wires at a stage, routed or estimated into a folder: $(call top_spef,STAGE,FOLDER,CORNER)
+top_netlist = $(if $(filter final,$(1)),$(TOP_FINAL_NETLIST),$(2)/top.v)
+top_spef    = $(if $(filter final,$(1)),$(TOP_FINAL_SPEF_$(3)),$(2)/top_estimate.spef)
+
+# $(call flat_timing,VIEW,FOLDER,SS_VIEW,FF_VIEW,STAGE)
+flat_timing = VIEW=$(1) OUT_DIR=$(2) TOP=$(FLAT_TOP) TOP_NETLIST=$(call top_netlist,$(5),$(2)) \
+  TOP_DB=build/$(FLAT_TOP)/$(5).odb TOP_SPEF_SS=$(call top_spef,$(5),$(2),SS) TOP_SPEF_FF=$(call top_spef,$(5),$(2),FF) \
+  SETTINGS=flow/settings/$(FLAT_TOP).tcl TILE_CELL=$(CHECK_TILE) TILE_COUNT=16 TILE_NETLIST=$(TILE_FINAL_NETLIST) \
+  TILE_SPEF_SS=$(TILE_FINAL_SPEF_SS) TILE_SPEF_FF=$(TILE_FINAL_SPEF_FF) TILE_LIB_SS=$(3) TILE_LIB_FF=$(4) \
+  LIBS_SS="$(LIBS_SS_LVT)" LIBS_FF="$(LIBS_FF_LVT)" LEF_FILES="$(TECH_LEF) $(CELL_LEF_LVT) $(TILE_LEF)" \
+  SDC_FILE=$(siegenite_tc_SDC) PATH_COUNT=$(FLAT_PATH_COUNT) LIMIT_PS=$(FLAT_LIMIT_PS) \
+  $(call run_pnr,scripts/flat_timing.tcl)
+
+# Both runs of one pair of tile views: $(call flat_pair,FOLDER,SS_VIEW,FF_VIEW)
+flat_pair = $(if $(filter-out final,$(FLAT_STAGE)),$(call flat_timing,estimate,$(1),$(2),$(3),$(FLAT_STAGE)) &&) \
+  $(call flat_timing,abstract,$(1),$(2),$(3),$(FLAT_STAGE)) && $(call flat_timing,flat,$(1),$(2),$(3),$(FLAT_STAGE))
+
+# The check reads the routed tile, its views and the top as they stand, and fails on any that is missing,
+# so that it never starts another layout run.
+FLAT_SCRIPTS := scripts/flat_timing.tcl $(siegenite_tc_SDC)
+
+# Fail unless the tile views were written from the tile's present database
+views_fresh = grep -qF "$$(sha256sum $(TILE_DB))" $(TILE_SUM) \
+  || { echo "FAIL: $(TILE_VIEWS) were not written from the present $(TILE_DB): run make tile-views"; exit 1; }
+
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing: $(FLAT_SCRIPTS)
+	@echo "check-flat-timing: $(FLAT_TOP) at $(FLAT_STAGE) against $(TILE_LIB_SS) and $(TILE_LIB_FF), in $(FLAT_DIR)"
+	@$(views_fresh)
+	@( $(call check_timed,$(FLAT_DIR)/flat_timing.log,$(call flat_pair,$(FLAT_DIR),$(TILE_LIB_SS),$(TILE_LIB_FF))) ) \
+	  && status=0 || status=$$?; \
+	grep -E '^(\[flat_timing|FIGURE)' $(FLAT_DIR)/flat_timing.log || true; \
+	exit $$status
+	@grep -q 'PASS: flat timing' $(FLAT_DIR)/flat_timing.log || { echo "FAIL: check-flat-timing: no pass line"; exit 1; }
+
+# Tile views made optimistic by 30 ps: setup at SS and hold at FF
+FLAT_BAD     := tests/cases/flat_timing_bad
+FLAT_BAD_DIR := $(TIMING_DIR)/flat_bad_$(FLAT_STAGE)
+
+check-flat-timing-bad: $(FLAT_SCRIPTS) $(FLAT_BAD)/shift_view.py $(FLAT_BAD)/expected.txt
+	@$(views_fresh)
+	@mkdir -p $(FLAT_BAD_DIR)
+	@$(call check_rejects,flat_timing_bad, \
+	  $(PYTHON) $(FLAT_BAD)/shift_view.py $(TILE_LIB_SS) $(FLAT_BAD_DIR)/tc_tile_ss.lib --timing-type setup_rising --shift-ps -30 && \
+	  $(PYTHON) $(FLAT_BAD)/shift_view.py $(TILE_LIB_FF) $(FLAT_BAD_DIR)/tc_tile_ff.lib --timing-type hold_rising --shift-ps -30 && \
+	  $(call flat_pair,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/tc_tile_ss.lib,$(FLAT_BAD_DIR)/tc_tile_ff.lib),$(FLAT_BAD)/expected.txt)
+
+# Clock latency and skew of the level, at SS and FF
+# The top is timed flat, its tiles' netlists linked in, and reads its routed wires (CLOCK_STAGE=final)
+# or, from a stage after the tree, wires estimated from the placement.
+CLOCK_STAGE        ?= final
+CLOCK_DIR          := $(TIMING_DIR)/clocks_$(DESIGN)_$(CLOCK_STAGE)
+CLOCK_SKEW_SHARE   ?= 0.05
+CLOCK_LATENCY_SHARE ?= 0.3
+CLOCK_CORNERS      := ss ff
+clock_libs_ss      := $(LIBS_SS_LVT)
+clock_libs_ff      := $(LIBS_FF_LVT)
+ifeq ($(DESIGN),$(CHECK_TILE))
+CLOCK_NETLISTS     := $(TILE_FINAL_NETLIST)
+clock_spef          = $(TILE_FINAL_SPEF_$(1))
+CLOCK_TILE_CELL    :=
+else
+CLOCK_NETLISTS     := $(call top_netlist,$(CLOCK_STAGE),$(CLOCK_DIR)) $(TILE_FINAL_NETLIST)
+clock_spef          = $(call top_spef,$(CLOCK_STAGE),$(CLOCK_DIR),$(1))
+CLOCK_TILE_CELL    := $(CHECK_TILE)
+CLOCK_ESTIMATE     := $(if $(filter-out final,$(CLOCK_STAGE)), \
+  $(call flat_timing,estimate,$(CLOCK_DIR),$(TILE_LIB_SS),$(TILE_LIB_FF),$(CLOCK_STAGE)) &&)
+endif
+
+# $(call clock_report,CORNER,FOLDER,SPEF,NETLISTS), the corner in lower case
+clock_report = LEVEL=$(DESIGN) CORNER=$(1) OUT_DIR=$(2) LIBS="$(clock_libs_$(1))" NETLISTS="$(4)" TOP=$(DESIGN) \
+  SDC_FILE=$(SDC_FILE) SPEF=$(3) TILE_CELL=$(CLOCK_TILE_CELL) TILE_COUNT=16 \
+  TILE_SPEF=$(TILE_FINAL_SPEF_$(call upper,$(1))) \
+  CLOCKS="$(CLOCKS)" PIN_INPUTS="op_valid op_slot op_first op_a op_b drain_valid drain_slot" PIN_OUTPUTS=res_data \
+  SKEW_SHARE=$(CLOCK_SKEW_SHARE) LATENCY_SHARE=$(CLOCK_LATENCY_SHARE) $(call run_pnr,scripts/clock_report.tcl)
+
+.PHONY: clock-report clock-report-bad top-clock-report
+clock-report: scripts/clock_report.tcl $(SDC_SOURCES)
+	@echo "clock-report: $(DESIGN) at $(CLOCK_STAGE), in $(CLOCK_DIR)"
+	@( $(call check_timed,$(CLOCK_DIR)/clock_report.log, \
+	  $(CLOCK_ESTIMATE) $(call clock_reports,$(CLOCK_DIR),clock_spef,$(CLOCK_NETLISTS))) ) \
+	  && status=0 || status=$$?; \
+	grep -E '^(\[clock_report|FIGURE)' $(CLOCK_DIR)/clock_report.log || true; \
+	exit $$status
+	@test $$(grep -c 'PASS: skew and latency' $(CLOCK_DIR)/clock_report.log) -eq $(words $(CLOCK_CORNERS)) \
+	  || { echo "FAIL: clock-report: not every corner passed"; exit 1; }
+
+top-clock-report: top-%:
+	$(MAKE) DESIGN=siegenite_tc $*
+
+# Tile's wires with one clock leaf net a hundred times as resistive, and its netlist without one leaf buffer
+CLOCK_BAD        := tests/cases/clock_report_bad
+CLOCK_BAD_DIR    := $(TIMING_DIR)/clocks_bad
+CLOCK_BAD_NET    := clknet_leaf_0_core_clk
+CLOCK_BAD_BUFFER := clkbuf_leaf_3_core_clk
+
+# Both corners, each with the SPEF that $(call SPEF_OF,CORNER) gives: $(call clock_reports,FOLDER,SPEF_OF,NETLISTS)
+clock_reports = status=0; \
+  $(foreach corner,$(CLOCK_CORNERS),$(call clock_report,$(corner),$(1),$(call $(2),$(call upper,$(corner))),$(3)) \
+  || status=1;) exit $$status
+upper = $(subst ss,SS,$(subst ff,FF,$(1)))
+bad_spef = $(CLOCK_BAD_DIR)/tc_tile.spef
+
+ifeq ($(DESIGN),$(CHECK_TILE))
+clock-report-bad: scripts/clock_report.tcl $(wildcard $(CLOCK_BAD)/*)
+	@mkdir -p $(CLOCK_BAD_DIR)
+	@$(call check_rejects,clock_report_resistive, \
+	  $(PYTHON) $(CLOCK_BAD)/resistive_net.py $(TILE_FINAL_SPEF_SS) $(bad_spef) --net $(CLOCK_BAD_NET) \
+	    --factor 100 && $(call clock_reports,$(CLOCK_BAD_DIR),bad_spef,$(TILE_FINAL_NETLIST)), \
+	  $(CLOCK_BAD)/expected_resistive.txt)
+	@$(call check_rejects,clock_report_removed, \
+	  $(PYTHON) $(CLOCK_BAD)/remove_buffer.py $(TILE_FINAL_NETLIST) $(CLOCK_BAD_DIR)/tc_tile.v --instance $(CLOCK_BAD_BUFFER) \
+	    && $(call clock_reports,$(CLOCK_BAD_DIR),clock_spef,$(CLOCK_BAD_DIR)/tc_tile.v), \
+	  $(CLOCK_BAD)/expected_removed.txt)
+endif
