@@ -4,7 +4,7 @@ Tile sign-off, first whole run
 The whole sign-off command ran on the routed tile with ``signoff run
 signoff/tc_tile.toml --record -j 4``. It took 30 minutes, on the RTL of the
 commit that armed the RTL's invariant checks at the first reset, and the
-layout of the run record "Tile through routing, first run". The verdict was::
+layout of the run record "Tile from placement to GDS, first run". The verdict was::
 
    SIGNOFF PASS tc_tile: 26 passed; not applicable: frozen, macros, antenna,
    rebuilt, levels, goals, faults, record
