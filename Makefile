@@ -125,12 +125,14 @@ $(eval $(call layout_stage,final,$(call stage_script,finish),$(BUILD)/route_deta
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
-# Layout in GDS, the kit's cells merged in
+# Layout in GDS, the kit's cells and the hardened blocks' own GDS merged in
+BLOCK_GDS := $($(DESIGN)_BLOCK_GDS)
+
 .PHONY: gds
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.def scripts/def_to_gds.py $(CELL_GDS) $(LAYER_TECH) $(LEF_FILES)
-	$(call timed,gds,DEF_FILE=$< GDS_FILE=$@ CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) \
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/def_to_gds.py $(CELL_GDS) $(LAYER_TECH) $(LEF_FILES) $(BLOCK_GDS)
+	$(call timed,gds,DEF_FILE=$< GDS_FILE=$@ CELL_GDS=$(CELL_GDS) LAYER_TECH=$(LAYER_TECH) BLOCK_GDS="$(BLOCK_GDS)" \
 	  $(KLAYOUT) -zz -r scripts/def_to_gds.py)
 
 # Picture of the placed layout

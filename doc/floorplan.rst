@@ -16,9 +16,11 @@ control wires. The top routes over the tiles only on M7, in the vertical
 direction, and all of its horizontal wiring lies in the spine and those two
 channels.
 
-The figures on this page come from the run record "Top to detailed
+The dimensions on this page come from the run record "Top to detailed
 placement, second run", made with the views of the tile placed in "Tile to
-detailed placement, second run".
+detailed placement, second run". The clocking, routing and power figures
+come from "Top from placement to GDS, first run", made with the views of the
+tile routed in "Tile from placement to GDS, first run".
 
 Dimensions
 ----------
@@ -99,7 +101,6 @@ back into the box. Their sizes are kept in the placement report
 ==============  ==============================================  ==========================
 guide           instances                                       place
 ==============  ==============================================  ==========================
-``a_input``     ``u_operand_bcast.a_*``                         west end, 20 um
 ``b_<c>``       ``u_operand_bcast.b_head_q``, ``b_tail_q``,     under column c, north
                 bits 128c to 128c + 127                         part of the spine
 ``result_<c>``  ``u_result_drain.head_q``, ``queue_q``,         under column c, south
@@ -111,6 +112,12 @@ guide           instances                                       place
 ``l2_east``     ``u_l2_pass.stage_east_q``                      a quarter of the width
                                                                 from the east edge
 ==============  ==============================================  ==========================
+
+The A buffer has no box. A box keeps out every cell that matches none of
+its patterns, and the A buffer's input muxes and the hold buffers on
+``a_data`` were then placed just east of it. The wires from them back into
+the box overflowed global routing at the box's east edge. Without a box,
+the placer keeps the A buffer at the west end by its connections.
 
 The B buffer of column c feeds the four tiles of that column, two north and
 two south of the spine, and its pins are on the north edge, so it sits in
@@ -162,14 +169,18 @@ M9     vertical       1.6        10.8       mesh, the block's supply pins
 Each pitch holds one VDD and one VSS strap, 5.4 um apart. The tiles' M6
 pins join the M7 straps through vias with a cut pitch of 0.078 um, and M8
 joins M9 with a cut pitch of 0.114 um, because the default via arrays on
-these layers break the rule deck's spacing. The top has not been routed or
-checked against the rule deck yet. The kit gives M8 and M9 no
-resistance, so the grid check sets them to 8.4e-3 and 8.9e-3 ohm per
-square, the values of the extraction rules. The block is fed on its M9
-straps, and the top's share of the static drop is 2.0% of the supply.
+these layers break the rule deck's spacing. M8 and M9 carry no signal
+wires. The kit gives M8 and M9 no resistance, so the grid check sets them
+to 8.4e-3 and 8.9e-3 ohm per square, the values of the extraction rules.
+The block is fed on its M9 straps, and the top's share of the static drop
+is 2.0% of the supply.
 
-The power stage fails unless every supply pin is on VDD or VSS and the
-connectivity check finds every shape of both nets joined.
+The power stage and the final stage both fail unless every supply pin is
+on VDD or VSS and the connectivity check finds every shape of both nets
+joined. The filled top passes both checks. The sign-off's rule deck,
+however, finds the grid's via stacks from the M2 rails to the M7 straps
+and its M7 to M8 vias at fault (V6 spacing, vias not as wide as the metal
+across them, and M5 pads over 0.48 um), so the grid must still change.
 
 Scan
 ----
@@ -201,22 +212,59 @@ inverters and clock gates to its port.
 Clocks
 ------
 
-The clock trees are built at the next stage of the flow. This is their
-plan.
+``core_clk`` enters at the middle of the west edge of the spine, and
+``fab_clk`` at the east edge. Both trees are built by the tree builder of
+BUFx12f alone, with a skew bound of 30 ps and clock wires estimated on M5,
+because the kit's default clock wire has 2.7 times the resistance of M5.
+The clock slew limit is 60 ps at SS.
 
-``core_clk`` enters at the middle of the west edge of the spine. A trunk
-runs east along the middle of the spine, with a tap under each tile column.
-Each tap feeds a balanced tree to the column's four tile clock pins and to
-the spine's flops under that column. The clock pins of rows 1 and 2 face
-the spine directly, and those of rows 0 and 3 are reached through the inner
-channels. The tiles' own trees add their insertion delay behind the pin,
-which the tile views written after the tile's tree carry, so the top's tree
-reaches the tile pins that much earlier than its own flops. Its skew is
-bounded by ``-max_skew``, and its wires are estimated on M5, because the
-kit's default clock wire has 2.7 times the resistance of M5.
+The tiles' timing views carry the tiles' own insertion delay (111 to 130 ps
+at SS, 68 to 78 ps at FF), and the tree builder balances the tile clock
+pins against the top's flops with it. The tree reaches the tile pins from
+173 ps at SS, so that the tiles' registers come at 287 ps and later, about
+as late as the top's own flops. The paths between the spine's flops and the
+tiles' pin registers are timed through the views, and meet setup and hold
+at SS and at FF. The ten clock gates each drive 512 flops spread over the
+four tile columns, through 13 to 32 buffers behind each gate, and the tree
+is 13 levels deep.
 
-``fab_clk`` enters at the east edge and has a small tree in the east end of
-the spine for its 81 flops, which lie in the ``registers`` box.
+``fab_clk`` has a tree of 5 buffers in the east end of the spine for its 81
+flops, which lie in the ``registers`` box.
+
+The figures below are at the final top, on extracted wires, with derates.
+Latency and skew are over the register clock pins, and a tile's clock pin
+counts with the tile's insertion delay.
+
+=========  ======  ===========  =========
+clock      corner  latency (ps)  skew (ps)
+=========  ======  ===========  =========
+core_clk   SS      287 to 359   71.9
+core_clk   FF      179 to 225   46.5
+fab_clk    SS      51 to 63     11.7
+fab_clk    FF      30 to 38     7.2
+=========  ======  ===========  =========
+
+The depth of the ``core_clk`` tree costs hold. With 5% derates on up to 359
+ps of latency, flops on different gated branches and the inputs with a
+minimum delay of 0 miss hold by up to 44 ps right after the tree. Hold
+repair may therefore add twice its usual share of buffers at the top, and
+the tree and global routing stages added 14,620 hold buffers between them.
+
+Routing
+-------
+
+Signals run on M2 to M7, and clocks on M4 to M7. The top's wires cross the
+tiles on M7 alone: before global routing each tile is closed on M2 to M6 by
+obstructions, but for a strip of 1.5 um along its pin edge and for its M6
+supply pins, on which the vias from the M7 straps stand. The global routing
+stage fails on any route guide on those layers over a tile. Global routing
+keeps 20% of the tracks of every layer in reserve. It ends with no overflow
+by the router's count, and 21 gcell edges beside the spine's dense places
+use one track of the reserve. Detailed routing ends with no rule marker.
+
+The tile's abstract keeps its drawn shapes within 2 um of its edges and
+closes the rest of each busy layer. With shapes merged along the pin row,
+vias onto the tile pins read as shorts.
 
 ``scan_en`` reaches all 6,537 scan enable pins (the flops', the clock
 gates' and the tiles') through a buffer tree that placement repair builds.
@@ -231,9 +279,10 @@ includes. Each ``top-`` target runs the level's own target with
 tile, and the top's floorplan and pins come from its own scripts in
 ``flow/top``. Each stage reads the database of the one before and runs again
 only when the content of its inputs changes. Every stage of the top needs
-the tile's views, which come from the tile's placed database. Before any
-stage of the top, the tile's own rules build that database or bring it up to
-date, so you can start the top from an empty build folder.
+the tile's views, which come from the tile's final routed database. Before
+any stage of the top, the tile's own rules build that database or bring it
+up to date, and ``make top-gds`` brings the tile's GDS up to date too, so
+you can start the top from an empty build folder.
 
 =================================  ==============================================
 target                             result in ``build/siegenite_tc``
@@ -260,6 +309,14 @@ target                             result in ``build/siegenite_tc``
 ``make top-check-endpoints-bad``   the endpoint check, which must reject
                                    constraints without the bound on
                                    ``core_rst_n``
+``make top-cts``                   ``cts.odb``, clock trees and repair at SS and FF
+``make top-route-global``          ``route_global.odb``, with
+                                   ``reports/route_global_congestion.txt``
+``make top-route-detail``          ``route_detail.odb``, ``route_detail.spef``
+``make top-final``                 ``final.odb``, ``final.def``, ``final.v``,
+                                   ``final.spef``
+``make top-gds``                   ``final.gds``, with the tile's own GDS in
+                                   each of the 16 placements
 ``make top-signoff-early``         the early sign-off of ``place.def``
 =================================  ==============================================
 
@@ -287,20 +344,22 @@ for each fault that the case lists.
 Results
 -------
 
-At the placed top, at SS with the tiles' SS view and ideal clocks:
+Setup and TNS are at SS in the functional mode. The placed top is timed with
+ideal clocks at SS alone, the final top on extracted wires at SS and FF with
+propagated clocks.
 
-==============================  ==========
-figure                          value
-==============================  ==========
-worst setup slack               +85.0 ps
-total negative slack            0
-worst hold slack                -6.2 ps
-cells placed                    5,786 um2
-rows filled                     30.8%
-largest legalizing move         36.0 um
-==============================  ==========
+==============================  ==========  ==========
+figure                          placed      final
+==============================  ==========  ==========
+worst setup slack, SS           +71.1 ps    +91.3 ps
+total negative slack, SS        0           0
+worst hold slack, SS            -6.3 ps     +25.1 ps
+worst hold slack, FF            -           +6.3 ps
+cells of the top                -           53,515
+rows filled                     30.3%       36.1%
+rule markers                    -           0
+==============================  ==========  ==========
 
-The tightest paths run from ``b_valid`` to the registers that it enables
-across the spine: the open set count of the registers and ``a_ready``. The
-hold misses are on the A tail registers, whose inputs have a minimum delay
-of 0, and are left to hold repair after the clock tree.
+The hold misses of the placed top are on the A buffer, whose inputs have a
+minimum delay of 0, and are left to hold repair after the clock tree. The
+routed wire is 850,289 um on M2 to M7.

@@ -160,6 +160,23 @@ proc check_supply_pins {} {
   step "check: every supply pin is connected"
 }
 
+# Fail on a supply net that is in pieces or leaves a pin off the straps
+# The kit gives some upper layers no resistance, which stops the check, so the settings give them one.
+proc check_grid {stage} {
+  foreach {layer resistance} $::upper_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  foreach net [list $::supply_power $::supply_ground] {
+    utl::teeStringBegin
+    set status [catch {check_power_grid -net $net -error_file $::report_dir/${stage}_grid_$net.txt} message]
+    set text [utl::teeStringEnd]
+    if {$status || [regexp -nocase {unconnected|not connected} $text]} {
+      fail "the $net grid leaves pins unconnected: $message\n$text"
+    }
+    step "check: every $net pin reaches the grid"
+  }
+}
+
 # Fail on a macro that is unplaced, off the grid, outside the core or on another
 proc check_macros {} {
   set block [ord::get_db_block]
@@ -272,6 +289,15 @@ proc check_legal {} {
   step "check: placement is legal"
 }
 
+# Give hold repair its margin, and its share of new buffers where the settings raise it
+proc hold_options {} {
+  set options [list -hold_margin $::hold_margin]
+  if {[info exists ::hold_max_buffer_percent]} {
+    lappend options -max_buffer_percent $::hold_max_buffer_percent
+  }
+  return $options
+}
+
 # Append one figure to a stage's report
 proc report_figure {stage name value} {
   set channel [open $::report_dir/$stage.txt a]
@@ -279,9 +305,11 @@ proc report_figure {stage name value} {
   close $channel
 }
 
-# Report slack at each corner, the clock's insertion delay and skew, and the share of SLVT cells
+# Report slack at each corner, each clock's insertion delay and skew, and the share of SLVT cells
 # Latency and skew are taken over the register clock pins, the skew as the latest late arrival
-# less the earliest early one. The figures go to STAGE_timing.txt.
+# less the earliest early one. A hardened block's clock pin counts with the insertion delay that
+# its timing view gives, so the figures compare the block's registers with the level's own. The
+# figures go to STAGE_timing.txt, and the latency at the pins themselves to STAGE_latency_CORNER.txt.
 proc report_timing_figures {stage} {
   set lines {}
   foreach scene [sta::scenes] {
@@ -289,17 +317,27 @@ proc report_timing_figures {stage} {
     set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
     set tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
     set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-    utl::teeStringBegin
-    report_clock_latency -scenes $corner -digits 1
-    set text [utl::teeStringEnd]
-    if {![regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s+(-?[\d.]+)\s+skew} $text -> early late skew]} {
-      fail "no clock latency could be read at $corner"
-    }
     lappend lines [format "setup_wns_%s_ps %.1f" $corner $setup] [format "setup_tns_%s_ps %.1f" $corner $tns] \
-      [format "hold_wns_%s_ps %.1f" $corner $hold] [format "clock_latency_%s_ps %.1f %.1f" $corner $early $late] \
-      [format "clock_skew_%s_ps %.1f" $corner $skew]
-    step [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps, clock %.1f to %.1f ps, skew %.1f ps" \
-      $corner $setup $tns $hold $early $late $skew]
+      [format "hold_wns_%s_ps %.1f" $corner $hold]
+    step [format "%s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $corner $setup $tns $hold]
+    report_clock_latency -scenes $corner -digits 1 > $::report_dir/${stage}_latency_$corner.txt
+    utl::teeStringBegin
+    report_clock_latency -scenes $corner -digits 1 -include_internal_latency
+    set text [utl::teeStringEnd]
+    set clocks 0
+    foreach section [lrange [split [string map {"Clock " \x01} $text] \x01] 1 end] {
+      set clock [lindex $section 0]
+      if {![regexp {(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s+(-?[\d.]+)\s+skew} $section -> early late skew]} {
+        fail "no latency of clock $clock could be read at $corner"
+      }
+      lappend lines [format "clock_latency_%s_%s_ps %.1f %.1f" $corner $clock $early $late] \
+        [format "clock_skew_%s_%s_ps %.1f" $corner $clock $skew]
+      step [format "%s: %s %.1f to %.1f ps, skew %.1f ps" $corner $clock $early $late $skew]
+      incr clocks
+    }
+    if {$clocks != [llength [all_clocks]]} {
+      fail "the latency of $clocks of [llength [all_clocks]] clocks could be read at $corner"
+    }
   }
   set cells 0
   set slvt 0

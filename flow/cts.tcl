@@ -51,7 +51,7 @@ report_timing_figures cts_built
 # Repair slew, setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold {*}[hold_options]
 global_connect
 
 # Legalize

@@ -9,6 +9,7 @@ filler_placement $fill_cells
 global_connect
 check_legal
 check_supply_pins
+check_grid final
 
 # Check the rules with the fill in place
 set drc_file $report_dir/final_drc.rpt

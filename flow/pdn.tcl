@@ -35,17 +35,6 @@ check_supply_pins
 check_macros
 
 # Check that every supply pin reaches the straps
-foreach {layer resistance} $upper_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance
-}
-foreach net [list $supply_power $supply_ground] {
-  utl::teeStringBegin
-  set status [catch {check_power_grid -net $net -error_file $report_dir/grid_$net.txt} message]
-  set text [utl::teeStringEnd]
-  if {$status || [regexp -nocase {unconnected|not connected} $text]} {
-    fail "the $net grid leaves pins unconnected: $message\n$text"
-  }
-  step "check: every $net pin reaches the grid"
-}
+check_grid pdn
 
 save_stage pdn

@@ -3,6 +3,7 @@
 # Tile views
 # They come from the tile's final routed database, which the tile's own rules bring up to date first.
 TILE_DB     := build/tc_tile/final.odb
+TILE_GDS    := build/tc_tile/final.gds
 TILE_VIEWS  := build/tile_views
 TILE_LEF    := $(TILE_VIEWS)/tc_tile.lef
 TILE_LIB_SS := $(TILE_VIEWS)/tc_tile_ss.lib
@@ -26,21 +27,26 @@ siegenite_tc_LAYOUT_EXTRA := flow/top/geometry.tcl
 siegenite_tc_PICTURE    := flow/top/picture.tcl
 siegenite_tc_PICTURE_ENV := SPINE_IMAGE_FILE=build/siegenite_tc/place_spine.png
 siegenite_tc_SIGNOFF_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+siegenite_tc_BLOCK_GDS  := $(TILE_GDS)
 siegenite_tc_FLOORPLAN_BAD := tests/cases/floorplan_top_bad
 siegenite_tc_ENDPOINTS_BAD := tests/cases/endpoints_top_bad
 
 # Top targets, each the level's own target under DESIGN=siegenite_tc
 TOP_TARGETS := $(addprefix top-,synth floorplan pins pdn scan-swap place-global scan-stitch place picture \
-                 check-floorplan check-floorplan-bad check-endpoints-bad signoff-early clean)
+                 cts route-global route-detail final gds check-floorplan check-floorplan-bad check-endpoints-bad \
+                 signoff-early clean)
 
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS): top-%:
 	$(MAKE) DESIGN=siegenite_tc $*
 
-# Bring the routed tile up to date with the tile's own rules
+# Bring the routed tile and its GDS up to date with the tile's own rules
 ifneq ($(DESIGN),tc_tile)
 $(TILE_DB): FORCE
 	$(MAKE) DESIGN=tc_tile final
+
+$(TILE_GDS): $(TILE_DB)
+	$(MAKE) DESIGN=tc_tile gds
 endif
 
 .PHONY: tile-views

@@ -37,8 +37,9 @@ set spine_pin_clear  2.16
 # An x span is {from to} in um from the spine's west end, with the words width (the spine's), centre
 # and column_centre(c). A y span is a share of the rows' height from the spine's lowest row. The
 # placer keeps every other cell out of these boxes, so each is sized to about half full.
+# The A buffer has no box. With one, its muxes and hold buffers, which match no pattern, were kept
+# out of it, and the wires across its east edge overflowed global routing there.
 set place_guides {
-  {a_input   {u_operand_bcast.a_*}      {}      {0 20}                               {0 1}}
   {l2_west   {u_l2_pass.stage_west_q*}  {}      {0.25*$width-4 0.25*$width+4}        {0 1}}
   {l2_east   {u_l2_pass.stage_east_q*}  {}      {0.75*$width-4 0.75*$width+4}        {0 1}}
   {sequencer {u_sequencer.*}            {}      {$centre-5 $centre+5}                {0.4 0.6}}
@@ -121,3 +122,36 @@ set report_paths     20
 # Checks
 set check_max_utilization 0.6
 set check_max_channel 10.0
+
+# Clock tree
+# Clock wires are estimated on M5, as in the tile, and the tree is built of BUFx12f alone.
+set cts_wire_layer   M5
+set cts_root_buffer  BUFx12f_ASAP7_75t_L
+set cts_buffers      {BUFx12f_ASAP7_75t_L}
+set cts_max_skew     30
+set clock_gate_cells ICG*
+set clock_gate_output GCLK
+
+# Clock slew
+set clock_max_slew   60
+
+# Timing repair behind the tree
+# The spine's flops sit up to 13 levels deep, behind the balance to the tiles' own insertion delay,
+# and the 5% derates on that depth leave thousands of flop-to-flop and port paths short of hold, so
+# hold repair may add twice its usual share of buffers.
+set hold_margin      6
+set hold_max_buffer_percent 40
+
+# Global routing
+# The top's wires cross the tiles on M7 alone. Each tile is closed on M2 to M6 but for a strip of
+# 1.5 um along its pin edge. Beside the west edge's pins, 24 gcell edges went one track past the
+# tile's adjustment of 0.25, so the top keeps 0.2.
+set route_adjustments {M2-M7 0.2}
+set tile_blocked_layers {M2 M3 M4 M5 M6}
+set tile_pin_strip   1.5
+
+# Detailed routing
+set route_iterations 64
+
+# Fill
+set fill_cells       {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

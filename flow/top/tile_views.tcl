@@ -38,7 +38,10 @@ write_timing_model -library_name tc_tile_$corner -cell_name tc_tile $view_dir/tc
 step "wrote $view_dir/tc_tile_$corner.lib"
 
 # Write the abstract once, with the slow corner
+# Shapes within 2 um of the edge are kept as drawn and the rest of each busy layer is closed. Merged
+# shapes would cover the M4 and M5 beside the pins, where the top's vias onto the pins then read as
+# shorts.
 if {$corner eq "ss"} {
-  write_abstract_lef $view_dir/tc_tile.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $view_dir/tc_tile.lef
   step "wrote $view_dir/tc_tile.lef"
 }
