@@ -421,6 +421,24 @@ and the clock plan are derived in the document "Top floorplan, power grid
 and clocking". The 3% static drop per rail is shared as 1.0% in the tile
 and 2.0% in the top.
 
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it, and the outlines are
+fixed with it:
+
+========  ======================  =============
+outline   width x height (um)     area (um2)
+========  ======================  =============
+tile      67.230 x 67.230         4,519.9
+die       295.488 x 355.050       104,913.0
+========  ======================  =============
+
+The tile's side follows from 52% utilization of its synthesized cells
+after the scan swap, and the die from the tile, the spine, the channels and
+the margins. A later change to the RTL needs a reason from a report, a
+review or a failing test, and its commit gives that reason.
+
 Scan
 ----
 

@@ -100,3 +100,48 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Register map bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]",
+         "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has these read-data bits, and ID's constant bits lie elsewhere, so they read 0 as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+         "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+         "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]",
+         "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has bits above 15, and a transfer is taken on HTRANS[1] alone (NONSEQ and SEQ alike)"
+
+# Crossings between core_clk and fab_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.active_q", "u_ahb_regs.clear_ack_q", "u_ahb_regs.clear_request_q", "u_ahb_regs.enable_q",
+        "u_ahb_regs.flags_q", "u_result_drain.done_toggle_q"]
+reason = "single-bit levels and toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.meta_q"]
+reason = "the asynchronous core reset pin into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.in_reset_q"]
+reason = "the core's reset state, read in the fab domain through a two-flop synchronizer as CORE_IN_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.clear_mask_q"]
+to = ["u_ahb_regs.flags_q"]
+reason = "the FLAGS clear mask is held from the request until its acknowledge, and is read only when the synchronized request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.steps_transfer_q"]
+to = ["u_ahb_regs.core_last_step_q"]
+reason = "the STEPS transfer register loads only at an ENABLE write from 0 to 1, and the core takes it on the rising edge of the synchronized ENABLE"
