@@ -245,3 +245,14 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+
+# Whole sign-off of every level, from the tile up, then the own checks of the routed layouts
+# The top's run reads the tile's passing run from its default folder, so the tile goes first.
+.PHONY: signoff
+signoff:
+	$(MAKE) DESIGN=tc_tile gds
+	$(MAKE) DESIGN=siegenite_tc gds
+	$(SIGNOFF) run signoff/tc_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/siegenite_tc.toml -j $(THREADS)
+	$(MAKE) checks CHECK_STAGE=final
+	$(MAKE) check-flat-timing clock-report top-clock-report

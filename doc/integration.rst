@@ -22,7 +22,10 @@ SDC, ``func`` and ``shift``   the constraints the macro was closed with
 tile LEF abstract             the hardened tile, for flat timing and debug
 ============================  ==============================================
 
-``make views`` builds them from a clean checkout with the installed tools.
+``make top-gds`` builds the GDS, the final netlist, DEF and SPEF of both
+levels and the tile's abstract and Liberty views from a clean checkout with
+the installed tools, under ``build/``. The top's own LEF abstract and
+Liberty views are not written by the flow yet.
 
 Clocks and resets
 -----------------
@@ -74,4 +77,5 @@ Scan
 The macro has 72 scan chains: eight of the top and four in each tile. Chain
 7 holds every ``fab_clk`` flop, and the other chains hold only ``core_clk``
 flops. ASAP7's scan flop has only an inverted output, so a chain can invert
-its data; the scan report lists each chain's length and polarity.
+its data. The flow's scan report (``reports/scan_chains.tsv`` of each
+level) lists each chain's length and polarity.
