@@ -142,12 +142,15 @@ picture: $(BUILD)/place.png
 $(BUILD)/place.png: $(BUILD)/place.def $($(DESIGN)_PICTURE)
 	$(call timed,picture,DEF_FILE=$< IMAGE_FILE=$@ $($(DESIGN)_PICTURE_ENV) $(call run_openroad,$($(DESIGN)_PICTURE)))
 
-# Small picture of the placed top for the README, written by the top's picture script
-.PHONY: readme-picture
-readme-picture:
-	$(MAKE) DESIGN=siegenite_tc build/siegenite_tc/place.def
+# Small pictures of the routed levels for the README and the records
+.PHONY: readme-pictures
+readme-pictures:
+	$(MAKE) DESIGN=tc_tile build/tc_tile/final.def
+	$(MAKE) DESIGN=siegenite_tc build/siegenite_tc/final.def
 	mkdir -p doc/images
-	DESIGN=siegenite_tc DEF_FILE=build/siegenite_tc/place.def IMAGE_FILE=doc/images/siegenite_tc_place.png IMAGE_WIDTH=360 \
+	DEF_FILE=build/tc_tile/final.def IMAGE_FILE=doc/images/tc_tile_final.png IMAGE_WIDTH=360 \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEF_LVT)" $(call run_openroad,flow/picture.tcl)
+	DEF_FILE=build/siegenite_tc/final.def IMAGE_FILE=doc/images/siegenite_tc_final.png IMAGE_WIDTH=360 \
 	  LEF_FILES="$(TECH_LEF) $(CELL_LEF_LVT) $(TILE_LEF)" $(call run_openroad,flow/top/picture.tcl)
 
 # Run a check that must reject its bad case, and must report every expected reason:

@@ -167,3 +167,6 @@ not seen, because the router cleared every trial. The buffer that the tree stage
 on a scan enable without a buffer tree, were not exercised, because no run
 gave such a net. Running ``make top-place`` now routes the tile first,
 which adds about a minute to it.
+
+The routed tile is pictured in ``doc/images/tc_tile_final.png``, written by
+``make readme-pictures``.

@@ -8,7 +8,7 @@ carries the core's 544-bit L2 read-return bus through two register stages.
 The block is hardened on ASAP7 at 900 MHz as a tile (`tc_tile`) placed
 sixteen times in the top (`siegenite_tc`).
 
-![Placed top level](doc/images/siegenite_tc_place.png)
+![Routed top level](doc/images/siegenite_tc_final.png)
 
 **Status: not signed off.** The tile passes sign-off; the routed top still
 has routing and DRC misses (see below).
