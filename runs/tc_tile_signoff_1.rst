@@ -31,6 +31,24 @@ Notes from the report that leave something out:
 * ``lvs``: ASAP7 has no LVS deck; the metal and vias were traced to the
   cells' pins and no device was extracted.
 * ``ir``: static, with ideal supplies on the 12 M6 pin shapes of each net.
-* ``mutants``: the check passed, with three survivors: ``u_align.finalist[8]``
-  stuck at 1 in the exponent compare, and ``reset_n`` and ``drain_valid_q``
-  of ``tc_tile`` stuck at 1. They are being answered with better tests.
+* ``mutants``: the check passed, with three survivors (29 of 30 and 18 of
+  20 caught). None of them can change what the top's ports show, so no test
+  can catch them; the bench gained a directed E_max section anyway, and a
+  rerun of ``--only bench,mutants`` left the same three:
+
+  - ``u_align.finalist[8]`` stuck at 1 in the compare of finalist 0 against
+    finalist 5. Finalist 5 holds pair 3's hi x lo and lo x hi products, which
+    are non-zero only when pair 3's hi x hi product is, and that product
+    reaches finalist 4 with an exponent at least 7 higher. Finalist 5 can
+    therefore never be the maximum, and the mutant only turns a false
+    compare into a true one where the choice does not depend on it.
+  - ``reset_n`` of ``tc_tile`` stuck at 1. Beats and drains inside the tile
+    then finish instead of being dropped at a core reset. Their writes land
+    at least seven edges before the first new write, every new set starts
+    each slot with a first step that ignores the old contents, and the
+    spine takes a tile result only in the cycle after its own drain
+    command, which the reset clears.
+  - ``drain_valid_q`` of ``tc_tile`` stuck at 1. The tile's result register
+    then reloads every cycle from the last drained slot, but the spine
+    samples it only in the cycle after a drain command, when it holds the
+    same value as in the design.
