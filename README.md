@@ -60,6 +60,7 @@ from a report, a review or a failing test.
 | [doc/constraints.rst](doc/constraints.rst) | timing constraints by level and mode |
 | [doc/integration.rst](doc/integration.rst) | notes for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/verification.rst](doc/verification.rst) | the project's own checks beside the sign-off command |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
 
 ## Building and testing
