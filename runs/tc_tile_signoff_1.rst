@@ -52,3 +52,11 @@ Notes from the report that leave something out:
     then reloads every cycle from the last drained slot, but the spine
     samples it only in the cycle after a drain command, when it holds the
     same value as in the design.
+
+During the tile's development, before any sign-off run, two pieces of logic
+were removed after mutants of the RTL author's own showed that no output
+could depend on them: a sign gate on flushed results, which a zero exponent
+already reads as +0, and an underflow compare written as ``< 1`` where
+``< 0`` gives the same result. Both changes leave the function as the
+specification states it; they are listed here because they followed a
+mutant rather than a test.
