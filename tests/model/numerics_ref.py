@@ -21,7 +21,7 @@ POS_INF = ("+inf",)
 NEG_INF = ("-inf",)
 
 
-# Exact helpers
+# Exact arithmetic
 
 def pow2(exponent):
     return Fraction(2) ** exponent
