@@ -39,15 +39,23 @@ Clocks and resets
 
 ``core_clk`` (900 MHz) enters at the west edge beside the spine and
 ``fab_clk`` (400 MHz) at the east edge. The two are asynchronous, and every
-crossing inside the macro is synchronized, so you need no relation between
-them. In shift mode both run at 100 MHz with ``scan_en`` held at 1.
+crossing inside the macro is synchronized or acknowledged. One rule of the
+register interface depends on the ratio: the JOBS count stays exact across
+a core reset while the ``fab_clk`` period is at most four ``core_clk``
+periods, so keep ``fab_clk`` above a quarter of ``core_clk`` (225 MHz at
+900 MHz, or ``core_clk`` up to 1.6 GHz at 400 MHz). BUSY, ENABLE, STEPS
+and the FLAGS clears need no relation between the clocks. In shift mode
+both run at 100 MHz with ``scan_en`` held at 1.
 
 ``core_rst_n`` can be asserted and released at any time. It passes a
 two-flop synchronizer, and the pulse must cover two ``core_clk`` edges. A
 pulse of eight edges or more is needed at power-up, so that the count of
 completed sets starts from a known state. ``fab_rst_n`` is the AHB-Lite
 HRESETn: you must release it synchronously to ``fab_clk``, and it is timed
-like the other AHB inputs.
+like the other AHB inputs. In a simulation that starts from unknown values,
+hold it low with ``core_clk`` running for at least four fab cycles and six
+core cycles, so that the CTRL request and its echo are known when it is
+released.
 
 Ports and timing
 ----------------

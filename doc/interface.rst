@@ -131,8 +131,12 @@ repeated or overwritten, and the order above holds.
 ENABLE and the ports
 ~~~~~~~~~~~~~~~~~~~~
 
-Let ``en`` be ENABLE as seen by the core, up to three core cycles after a
-CTRL write completes.
+The registers send each CTRL value to the core with a request, which the
+core echoes. A CTRL write is sent at the end of its data phase if no earlier
+value still waits for its echo. Otherwise it waits for the echo, and a later
+write replaces it, so only the newest value is sent. Let ``en`` be ENABLE as
+seen by the core, up to three core cycles after the value is sent. Each value
+sent is seen by the core for at least three core cycles.
 
 * While ``en`` is 1 and the core is out of reset, a port's ready reflects
   only its buffer space.
@@ -181,8 +185,9 @@ Fab reset
 * The registers hold their reset values at F. A transfer whose address
   phase ends at F completes normally: a write takes effect, and a read
   returns the reset value (or the core's status).
-* ENABLE falls to 0, so the core completes its last started set as after a
-  write of ENABLE = 0. The streams are not otherwise disturbed.
+* ENABLE falls to 0 and is sent like a write of ENABLE = 0, so the core
+  completes its last started set as after such a write. The streams are not
+  otherwise disturbed.
 * JOBS reads 0 at F and counts the sets that complete after F. A set that
   completed within three fab cycles before F may or may not be counted,
   because its count can still be in the synchronizer.
@@ -237,13 +242,16 @@ CTRL
   has changes nothing in the core.
 
 STATUS.BUSY
-  BUSY reads 1 while ENABLE is 1, for six fab cycles after every CTRL write
-  and after a fab reset, and while the core reports that it has ENABLE set
-  or a set open (seen through a two-flop synchronizer). So BUSY reads 1
-  from the data phase after a write of ENABLE = 1 until the last started
-  set is complete and the core has seen ENABLE = 0, and reads 0 within
-  twelve fab cycles after that. A set that opens before the core sees
-  ENABLE = 0 is covered.
+  BUSY reads 1 while ENABLE is 1, from every CTRL write and every fab reset
+  until the core has echoed the last value sent, and while the core reports
+  that it has ENABLE set or a set open (seen through a two-flop
+  synchronizer). The core echoes a value only after its report covers any
+  set that the value let start, so BUSY reads 1 from the data phase after a
+  write of ENABLE = 1 until the last started set is complete and the core
+  has seen ENABLE = 0, at any ratio of the two clocks. The echo takes at
+  least four core cycles and one fab cycle, and BUSY reads 0 within twelve
+  fab cycles and twelve core cycles after the latest of these: the last CTRL
+  write, the last fab reset, the completion of the last started set.
 
 STATUS.CORE_IN_RESET
   The core's reset state, seen through a synchronizer (see Core reset).
@@ -252,6 +260,14 @@ JOBS
   Counts sets completed at the result port. Each completion counts once,
   within six fab cycles. A core reset neither adds nor removes a count, and
   a fab reset sets it to 0. It wraps from 0xFFFF to 0.
+
+  The fab side stops counting while it sees CORE_IN_RESET, and resumes up
+  to five fab cycles after CORE_IN_RESET falls in the core. The first set
+  after a core reset completes at least twenty core cycles after that edge,
+  so the count is exact while the ``fab_clk`` period is at most four
+  ``core_clk`` periods (``core_clk`` up to 1.6 GHz at a 400 MHz
+  ``fab_clk``). This is the only rule of the register interface that
+  depends on the ratio of the clocks.
 
 FLAGS
   NAN_RESULT is set when a result beat with a NaN lane moves at the result

@@ -350,6 +350,8 @@ synchronized signal:
 signal                             direction  scheme
 =================================  =========  ==============================
 ENABLE level                       fab->core  synchronizer
+CTRL request toggle                fab->core  synchronizer
+CTRL echo toggle                   core->fab  synchronizer
 STEPS transfer register            fab->core  held, qualified by ENABLE rising
 FLAGS clear request toggle         fab->core  synchronizer
 clear mask                         fab->core  held, qualified by the request
@@ -359,14 +361,23 @@ open)
 CORE_IN_RESET level                core->fab  synchronizer
 NAN_RESULT, INF_RESULT levels      core->fab  synchronizer
 set-completed toggle               core->fab  synchronizer
+counting stopped level             fab->core  synchronizer
 ``core_rst_n``                     pin->core  ``tc_reset_sync``
 =================================  =========  ==============================
 
-The STEPS transfer register loads only at a write that sets ENABLE from 0
-to 1, and no reset clears it. The core captures it on the rising edge of
-its synchronized ENABLE, at most three core cycles after the load. ENABLE
-can rise again no sooner than two fab cycles (5 ns) later, so the register
-is stable whenever it is captured.
+ENABLE crosses with a request toggle, which the core echoes three core
+cycles after its synchronizer has seen it. The registers send a new ENABLE
+value only when the last one has been echoed, and hold a CTRL write that
+comes earlier until then. So ENABLE is stable for at least three core
+cycles after the core sees it, and the core's ACTIVE report covers any set
+that it let start before the echo reaches the fab side. BUSY is held from a
+CTRL write until the echo, and needs no relation between the clocks.
+
+The STEPS transfer register loads only when a value sent to the core raises
+ENABLE, and no reset clears it. The core captures it on the rising edge of
+its synchronized ENABLE, before it echoes the request that carried the
+rise, and the register cannot load again until that echo, so it is stable
+whenever it is captured.
 
 Resets
 ------
@@ -397,11 +408,20 @@ of either domain adds or loses a count of a completed set. It is cleared
 only when the core reset lasts eight core cycles or more, which defines it
 at power-up, and the fab side ignores it while CORE_IN_RESET is seen. The
 fab side stops counting two fab cycles after CORE_IN_RESET arrives through
-its synchronizer, and the toggle is cleared eight core cycles (8.9 ns)
-after the core enters reset. Three fab cycles take 7.5 ns, so the margin is
-1.4 ns at the specified frequencies. A slower ``core_clk`` or a faster
-``fab_clk`` only widens it. Minimum reset pulse widths are in the interface
-document.
+its synchronizer and sends that state back through a synchronizer. The core
+clears the toggle only once it sees it, so the clear is never counted,
+whatever the ratio of the clocks. If the reset ends first, the toggle keeps
+its value.
+
+The fab side resumes counting two fab cycles after CORE_IN_RESET falls
+through its synchronizer, up to five fab cycles after the core's edge. The
+first set after the reset completes at least twenty core cycles after that
+edge (Q + 6 to Q + 26 in the interface document's terms), so JOBS is exact
+while the ``fab_clk`` period is at most four ``core_clk`` periods. That is
+``core_clk`` up to 1.6 GHz at the specified 400 MHz ``fab_clk``, and
+``fab_clk`` down to 225 MHz at the specified 900 MHz ``core_clk``. This is
+the one rule of the register interface that depends on the clock ratio.
+Minimum reset pulse widths are in the interface document.
 
 Physical plan
 -------------

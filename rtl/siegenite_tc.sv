@@ -43,6 +43,7 @@ module siegenite_tc #(
   logic         ports_open;
   logic         core_in_reset;
   logic         long_reset;
+  logic         done_clear_ok;
 
   logic         enable_next;
   logic [15:0]  core_last_step;
@@ -125,7 +126,7 @@ module siegenite_tc #(
     .core_clk        (core_clk),
     .rst_n           (rst_sync_n),
     .scan_en         (scan_en),
-    .long_reset      (long_reset),
+    .long_reset      (long_reset && done_clear_ok),
     .issue_last      (issue_last),
     .drain_go        (drain_go),
     .drain_next_slot (drain_next_slot),
@@ -166,7 +167,8 @@ module siegenite_tc #(
     .nan_event      (nan_event),
     .inf_event      (inf_event),
     .enable_next    (enable_next),
-    .core_last_step (core_last_step)
+    .core_last_step (core_last_step),
+    .done_clear_ok  (done_clear_ok)
   );
 
   // Pass the L2 bus

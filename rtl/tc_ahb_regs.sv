@@ -24,7 +24,8 @@ module tc_ahb_regs #(
   input  logic        nan_event,
   input  logic        inf_event,
   output logic        enable_next,
-  output logic [15:0] core_last_step
+  output logic [15:0] core_last_step,
+  output logic        done_clear_ok
 );
 
   localparam logic [2:0] OFFSET_ID = 3'd0;
@@ -34,7 +35,6 @@ module tc_ahb_regs #(
   localparam logic [2:0] OFFSET_JOBS = 3'd4;
   localparam logic [2:0] OFFSET_FLAGS = 3'd5;
   localparam logic [31:0] ID_VALUE = {16'h5443, 8'h01, 8'(TILE_COUNT)};
-  localparam logic [2:0] BUSY_HOLD = 3'd6;
 
   logic        transfer;
   logic        transfer_bad;
@@ -47,10 +47,15 @@ module tc_ahb_regs #(
   logic        write_steps;
   logic        write_flags;
 
+  logic        ctrl_q;
   logic        enable_q;
   logic [15:0] steps_q;
   logic [15:0] steps_transfer_q;
-  logic [2:0]  busy_hold_q;
+  logic        ctrl_pending_q;
+  logic        ctrl_request_q;
+  logic        ctrl_outstanding;
+  logic        ctrl_send;
+  logic        ctrl_value;
   logic [15:0] jobs_q;
   logic        fab_run_q;
   logic        done_copy_q;
@@ -67,12 +72,15 @@ module tc_ahb_regs #(
   logic [1:0]  flags_sync;
   logic        done_sync;
   logic        clear_ack_sync;
+  logic        ctrl_ack_sync;
   logic        busy;
   logic [1:0]  flags_read;
   logic [31:0] read_data;
 
   logic        enable_sync;
   logic        enable_seen_q;
+  logic        ctrl_request_sync;
+  logic [2:0]  ctrl_echo_q;
   logic [15:0] core_last_step_q;
   logic        clear_request_sync;
   logic        clear_ack_q;
@@ -122,32 +130,45 @@ module tc_ahb_regs #(
   assign write_steps = write_valid_q && (offset_q == OFFSET_STEPS);
   assign write_flags = write_valid_q && (offset_q == OFFSET_FLAGS);
 
+  // Send CTRL to the core
+  // One value is in flight at a time. A write while the core has not yet acknowledged the last one
+  // waits, and only the newest value is sent, so ENABLE and STEPS never change while the core takes them.
+  assign ctrl_outstanding = ctrl_request_q ^ ctrl_ack_sync;
+  assign ctrl_send = (write_ctrl || ctrl_pending_q) && !ctrl_outstanding;
+  assign ctrl_value = write_ctrl ? ahb_hwdata[0] : ctrl_q;
+
   // Write CTRL and STEPS
+  // A fab reset sends ENABLE = 0 like a write. The request toggle restarts from 0, and the core's echo
+  // follows it, so that both ends are defined once the reset has lasted one round trip.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
+      ctrl_q <= 1'b0;
       enable_q <= 1'b0;
       steps_q <= 16'd1;
-      busy_hold_q <= BUSY_HOLD;
+      ctrl_pending_q <= 1'b1;
+      ctrl_request_q <= 1'b0;
     end else begin
       if (write_ctrl) begin
-        enable_q <= ahb_hwdata[0];
+        ctrl_q <= ahb_hwdata[0];
       end
-      if (write_steps && !enable_q && (ahb_hwdata[15:0] != 16'd0)) begin
+      if (write_steps && !ctrl_q && (ahb_hwdata[15:0] != 16'd0)) begin
         steps_q <= ahb_hwdata[15:0];
       end
-      if (write_ctrl) begin
-        busy_hold_q <= BUSY_HOLD;
-      end else if (busy_hold_q != 3'd0) begin
-        busy_hold_q <= busy_hold_q - 3'd1;
+      if (ctrl_send) begin
+        enable_q <= ctrl_value;
+        ctrl_request_q <= !ctrl_request_q;
+        ctrl_pending_q <= 1'b0;
+      end else if (write_ctrl) begin
+        ctrl_pending_q <= 1'b1;
       end
     end
   end
 
   // Hand STEPS to the core
-  // This register has no reset and changes only when ENABLE rises, so it is stable whenever the core
-  // captures it.
+  // This register has no reset and loads only when a send raises ENABLE, so it is stable whenever the
+  // core captures it.
   always_ff @(posedge fab_clk) begin
-    if (fab_rst_n && write_ctrl && ahb_hwdata[0] && !enable_q) begin
+    if (fab_rst_n && ctrl_send && ctrl_value && !enable_q) begin
       steps_transfer_q <= steps_q;
     end
   end
@@ -190,9 +211,16 @@ module tc_ahb_regs #(
     .sync_out (clear_ack_sync)
   );
 
+  tc_sync u_ctrl_ack_sync (
+    .clk      (fab_clk),
+    .rst_n    (1'b1),
+    .async_in (ctrl_echo_q[2]),
+    .sync_out (ctrl_ack_sync)
+  );
+
   // Count completed sets
   // The gate trails CORE_IN_RESET by two cycles, so a toggle from a set that completed as the reset began
-  // is still counted, and the clear after a long reset is not.
+  // is still counted. The core clears the toggle in a long reset only after it sees the gate closed.
   always_ff @(posedge fab_clk) begin
     fab_run_q <= fab_rst_n;
     done_copy_q <= done_sync;
@@ -238,7 +266,7 @@ module tc_ahb_regs #(
   end
 
   // Read registers
-  assign busy = enable_q || (busy_hold_q != 3'd0) || active_sync;
+  assign busy = ctrl_q || ctrl_pending_q || ctrl_outstanding || active_sync;
   assign flags_read = flags_sync & ~(clear_pending_q | (clear_mask_q & {2{clear_outstanding}}));
 
   always_comb begin
@@ -246,7 +274,7 @@ module tc_ahb_regs #(
     if (read_valid_q) begin
       case (offset_q)
         OFFSET_ID: read_data = ID_VALUE;
-        OFFSET_CTRL: read_data = {31'd0, enable_q};
+        OFFSET_CTRL: read_data = {31'd0, ctrl_q};
         OFFSET_STEPS: read_data = {16'd0, steps_q};
         OFFSET_STATUS: read_data = {30'd0, in_reset_sync, busy};
         OFFSET_JOBS: read_data = {16'd0, jobs_q};
@@ -275,6 +303,28 @@ module tc_ahb_regs #(
     .async_in (clear_request_q),
     .sync_out (clear_request_sync)
   );
+
+  tc_sync u_ctrl_request_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (ctrl_request_q),
+    .sync_out (ctrl_request_sync)
+  );
+
+  tc_sync u_done_clear_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (jobs_gate_q[1]),
+    .sync_out (done_clear_ok)
+  );
+
+  // Echo the CTRL request
+  // The echo trails the request by three cycles. ENABLE, sent with the request, has then passed its own
+  // synchronizer, and ACTIVE already covers any set that it opened. The echo has no reset, so that a core
+  // reset neither holds nor drops an acknowledge.
+  always_ff @(posedge core_clk) begin
+    ctrl_echo_q <= {ctrl_echo_q[1:0], ctrl_request_sync};
+  end
 
   // Capture STEPS as ENABLE rises
   // The core acts on ENABLE one flop after the synchronizer, so the ports can compute ready for the next
