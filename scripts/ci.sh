@@ -46,9 +46,6 @@ run_step top-floorplan-bad make top-check-floorplan-bad
 run_step top-endpoints-bad make top-check-endpoints-bad
 run_step top-early make signoff-early DESIGN=siegenite_tc
 run_step own-checks make checks
-run_step handoff make handoff
-run_step own-checks-routed make checks CHECK_STAGE=final
-run_step flat-timing make check-flat-timing
 
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

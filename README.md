@@ -102,10 +102,10 @@ lock,design,bench,coverage,mutants` at both levels, the tile through routing
 and the top through detailed placement with the flow's own checks,
 equivalence of the tile's netlists with the RTL, the floorplan and scan
 checks with their bad cases, `signoff run --early` at both levels, the
-project's own scan, reset and SLVT checks, then `make handoff`, which takes
-both levels to GDS and writes their views, the own checks on the routed
-netlists and the flat timing check. It ends with a line `N passed, N
-failed`.
+project's own scan, reset and SLVT checks on the placed netlists. It ends
+with a line `N passed, N failed`. The routed steps (GDS, hand-off views,
+the own checks on the routed netlists and flat timing) run in `make
+signoff`.
 
 `make signoff` rebuilds every level from a clean checkout, writes the
 hand-off views, runs the whole sign-off command on the tile and then on
