@@ -57,6 +57,7 @@ read_constraints
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 report_timing_figures cts_built
+save_stage cts_tree
 
 # Repair slew, setup and hold at both corners
 repair_design

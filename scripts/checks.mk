@@ -340,3 +340,16 @@ clock-report-bad: scripts/clock_report.tcl $(wildcard $(CLOCK_BAD)/*)
 	    && $(call clock_reports,$(CLOCK_BAD_DIR),clock_spef,$(CLOCK_BAD_DIR)/tc_tile.v), \
 	  $(CLOCK_BAD)/expected_removed.txt)
 endif
+
+# Hold paths before repair and hold buffers after it, by endpoint class, at each stage with a tree
+# This is a diagnostic: it reports and judges nothing.
+HOLD_STAGES ?= cts_tree cts route_global final
+
+.PHONY: hold-classes
+hold-classes: scripts/hold_classes.tcl
+	@for stage in $(HOLD_STAGES); do \
+	  test -f $(BUILD)/$$stage.odb || { echo "FAIL: hold-classes: $(BUILD)/$$stage.odb is missing"; exit 1; }; \
+	  HOLD_STAGE=$$stage $(call run_pnr,scripts/hold_classes.tcl) > $(BUILD)/logs/hold_classes_$$stage.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/hold_classes_$$stage.log; exit 1; }; \
+	  cat $(BUILD)/reports/hold_classes_$$stage.txt; \
+	done
