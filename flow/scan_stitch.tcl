@@ -62,6 +62,17 @@ proc stripe_order {flops band} {
   return [concat [snake [lrange $flops 0 [expr {$half - 1}]] $band 1] [snake [lrange $flops $half end] $band 0]]
 }
 
+# Name what drives a flop's clock pin: a clock gate, a port or another cell
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # Keep a synchronizer's first stage and a flop that drives a port off a chain's end
 proc fit_to_end {inst} {
   foreach pattern $::scan_sync_first {
@@ -158,6 +169,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set clocks [lsort -unique [lmap inst $members {dict get $clock_of $inst}]]
   if {[llength $clocks] != 1} {
     fail "chain $chain mixes the clocks $clocks"
+  }
+
+  # Keep the flops behind one clock gate together
+  # A shift hop between two gated trees parts high in the tree, and is short of hold by the derates on
+  # both branches. Each gate's flops keep their order along the stripe.
+  if {[info exists scan_group_by_gate] && $scan_group_by_gate} {
+    set groups [dict create]
+    foreach inst $members {
+      dict lappend groups [clock_driver $inst] $inst
+    }
+    set members [concat {*}[dict values $groups]]
   }
 
   # Move a flop that may not end the chain away from its end

@@ -107,6 +107,11 @@ set scan_in          scan_in
 set scan_out         scan_out
 set scan_band        5.4
 set scan_sync_first  {*meta_q*}
+
+# Each chain keeps the flops of one clock gate together, and each gate copy takes a run of one chain,
+# so that a shift hop seldom crosses two gated trees. Hops between trees were 574 of the hold
+# endpoints before repair in the result drain (run siegenite_tc_clock_1).
+set scan_group_by_gate 1
 set tile_scan_chains 4
 
 # Global placement
@@ -141,6 +146,7 @@ set clock_gate_output GCLK
 # tree from the port, so none is laid.
 set clock_tree_script flow/top/clock_gates.tcl
 set clock_gate_fanout 64
+set clock_gate_by_chain 1
 
 # Clock slew
 set clock_max_slew   60

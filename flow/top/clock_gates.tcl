@@ -44,10 +44,26 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# Number the scan flops along their chains
+# With clock_gate_by_chain, a gate's registers are shared out in chain order rather than from west to
+# east, so that a shift hop stays behind one copy.
+set chain_place [dict create]
+if {$clock_gate_by_chain} {
+  set channel [open $report_dir/scan_order.txt]
+  set position 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^  (\S+)$} $line -> name]} {
+      dict set chain_place $name [incr position]
+    }
+  }
+  close $channel
+  step "[dict size $chain_place] scan flops numbered along their chains"
+}
+
 # Copy the clock gates
 # Each gate drives registers over all four tile columns. It gets a copy for every column and band
 # that its registers lie in, and for every share of at most clock_gate_fanout registers within one,
-# ordered from west to east. Every copy takes the gate's clock, enable and test enable nets, and the
+# ordered from west to east or along the chains. Every copy takes the gate's clock, enable and test enable nets, and the
 # largest group keeps the original cell.
 set gate_cells 0
 foreach inst [$block getInsts] {
@@ -58,12 +74,16 @@ foreach inst [$block getInsts] {
   foreach iterm [[[$inst findITerm $clock_gate_output] getNet] getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
       set centre [cell_centre [$iterm getInst]]
-      dict lappend regions [clock_region {*}$centre] [list [lindex $centre 0] $iterm]
+      set place [lindex $centre 0]
+      if {$clock_gate_by_chain && [dict exists $chain_place [[$iterm getInst] getName]]} {
+        set place [dict get $chain_place [[$iterm getInst] getName]]
+      }
+      dict lappend regions [clock_region {*}$centre] [list $place $iterm]
     }
   }
   set groups {}
   dict for {region sinks} $regions {
-    set sinks [lmap sink [lsort -integer -index 0 $sinks] {lindex $sink 1}]
+    set sinks [lmap sink [lsort -real -index 0 $sinks] {lindex $sink 1}]
     set parts [expr {int(ceil(double([llength $sinks]) / $clock_gate_fanout))}]
     for {set part 0} {$part < $parts} {incr part} {
       set first [expr {$part * [llength $sinks] / $parts}]
