@@ -233,10 +233,10 @@ signoff-early: $(BUILD)/place.def $($(DESIGN)_SIGNOFF_VIEWS)
 # Numerics model against its reference, and the tile testbench
 .PHONY: model-check tile-bench
 model-check:
-	SIM_COMPILE="$(VERILATOR)" MODEL_BUILD=build/model_check PYTHON=$(PYTHON) tests/model/run_model_check.sh
+	SIM_LINT="$(call run_lint,tc_model_check_tb,)" SIM_RUN="$(call run_sim,tc_model_check_tb,)" \
+	  MODEL_BUILD=build/model_check PYTHON=$(PYTHON) tests/model/run_model_check.sh
 
 TILE_TB_BUILD := build/tc_tile/bench
-TILE_TB_JOBS  := $(THREADS)
 include tests/tile/tile.mk
 
 tile-bench: tile-test
@@ -251,6 +251,7 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/netlist_run.mk
 
 # Whole sign-off of every level, from the tile up, then the own checks of the routed layouts
 # The top's run reads the tile's passing run from its default folder, so the tile goes first.

@@ -5,13 +5,14 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${MODEL_BUILD:-$root/build/model_check}
 cases=${MODEL_CASES:-$root/tests/cases/numerics.txt}
+package=${MODEL_PACKAGE:-$root/model/tc_model_pkg.sv}
 seed=${MODEL_SEED:-1}
 count=${MODEL_VECTORS:-4000}
 python=${PYTHON:-python3}
 
-# The compile command takes Verilator's options and builds a stand-alone binary.
-if [ -z "${SIM_COMPILE:-}" ]; then
-  echo "run_model_check: SIM_COMPILE is not set (the simulator's compile command)" >&2
+# Both commands name the top and take the sources, and the run command also takes plusargs.
+if [ -z "${SIM_LINT:-}" ] || [ -z "${SIM_RUN:-}" ]; then
+  echo "run_model_check: SIM_LINT and SIM_RUN must be set (the simulator's lint and run commands)" >&2
   exit 2
 fi
 mkdir -p "$build"
@@ -30,12 +31,11 @@ echo "writing $count random vectors, seed $seed"
 "$python" "$root/tests/model/numerics_ref.py" random --count "$count" --seed "$seed" \
   --output "$build/vectors.txt"
 
-# Compile the bench
-echo "compiling the model check"
-$SIM_COMPILE --binary --timing -j 2 -Wall --top-module tc_model_check_tb \
-  --Mdir "$build/obj" -o tc_model_check \
-  "$root/model/tc_model_pkg.sv" "$root/tests/model/tc_model_check_tb.sv" \
-  > "$build/compile.log" 2>&1 || { cat "$build/compile.log" >&2; exit 1; }
+# Lint the bench and the model
+echo "linting the model check, model $package"
+$SIM_LINT "$package" "$root/tests/model/tc_model_check_tb.sv" \
+  > "$build/lint.log" 2>&1 || { cat "$build/lint.log" >&2; exit 1; }
 
 # Run directed cases and vectors
-"$build/obj/tc_model_check" +cases="$cases" +vectors="$build/vectors.txt"
+echo "running the model check"
+$SIM_RUN "$package" "$root/tests/model/tc_model_check_tb.sv" +cases="$cases" +vectors="$build/vectors.txt"

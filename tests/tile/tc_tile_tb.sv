@@ -44,6 +44,8 @@ module tc_tile_tb;
   always #1 core_clk = !core_clk;
 
   // Random numbers, the same on every simulator
+  // Draw at most once in a statement, because the standard leaves open the order in which a call's
+  // arguments and a concatenation's operands are evaluated, and simulators differ in it.
   logic [63:0] random_state;
 
   function automatic logic [31:0] random32();
@@ -94,8 +96,16 @@ module tc_tile_tb;
         2: return {sign, 8'hFF, 23'd0};
         3: return {sign, 8'hFF, 23'(random32()) | 23'h40_0000};
         4: return {sign, 8'hFF, 23'd1};
-        5: return {sign, 8'(1 + below(24)), random_fraction()};
-        default: return {sign, 8'(252 + below(3)), random_fraction()};
+        5: begin
+          exponent = 1 + below(24);
+          fraction = random_fraction();
+          return {sign, 8'(exponent), fraction};
+        end
+        default: begin
+          exponent = 252 + below(3);
+          fraction = random_fraction();
+          return {sign, 8'(exponent), fraction};
+        end
       endcase
     end
     exponent = center + below(2 * spread + 1) - spread;
@@ -163,11 +173,17 @@ module tc_tile_tb;
     beat_t        beat;
     logic         sign;
     int           exponent;
+    int           term_exponent;
+    logic [22:0]  fraction;
+    logic [31:0]  operand;
     for (int step = 0; step < steps; step++) begin
       if (step > 0 && below(100) < cancel_percent) begin
         // Cancel the previous step, leaving the accumulator's rounding error
         b = b ^ {1'b1, 31'd0, 1'b1, 31'd0, 1'b1, 31'd0, 1'b1, 31'd0};
-        if (below(2) == 0) a[32*below(4) +: 32] = random_operand(0, center - 30, 8);
+        if (below(2) == 0) begin
+          operand = random_operand(0, center - 30, 8);
+          a[32*below(4) +: 32] = operand;
+        end
       end else if (below(100) < 8) begin
         // Add a power of two and small terms of the other sign, for sums just below it
         sign = random32() < 32'h8000_0000;
@@ -178,9 +194,14 @@ module tc_tile_tb;
         b = '0;
         a[31:0] = fp32(sign, exponent, 23'd0);
         b[31:0] = 32'h3F80_0000;
-        a[63:32] = fp32(!sign, exponent - 20 - below(14), random_fraction());
+        fraction = random_fraction();
+        term_exponent = exponent - 20 - below(14);
+        a[63:32] = fp32(!sign, term_exponent, fraction);
         b[63:32] = 32'h3F80_0000;
-        a[95:64] = fp32(random32() < 32'h8000_0000, exponent - 30 - below(14), random_fraction());
+        fraction = random_fraction();
+        term_exponent = exponent - 30 - below(14);
+        sign = random32() < 32'h8000_0000;
+        a[95:64] = fp32(sign, term_exponent, fraction);
         b[95:64] = 32'h3F80_0000;
       end else begin
         for (int k = 0; k < 4; k++) begin
@@ -276,8 +297,8 @@ module tc_tile_tb;
     op_valid = 1'b0;
     op_slot = 3'(below(8));
     op_first = random32() < 32'h8000_0000;
-    op_a = {random32(), random32(), random32(), random32()};
-    op_b = {random32(), random32(), random32(), random32()};
+    for (int k = 3; k >= 0; k--) op_a[32*k +: 32] = random32();
+    for (int k = 3; k >= 0; k--) op_b[32*k +: 32] = random32();
     drain_valid = 1'b0;
     drain_slot = 3'(below(8));
 
