@@ -204,6 +204,7 @@ checks:
 	$(MAKE) DESIGN=siegenite_tc check-scan check-vt
 	$(MAKE) check-reset check-reset-netlist
 	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad
+	$(MAKE) netlist-run netlist-run-bad NETLIST_STAGE=$(CHECK_STAGE)
 
 # Flat against abstract timing of the top
 # The top is read as routed (FLAT_STAGE=final), or from the database of a stage after the clock tree
