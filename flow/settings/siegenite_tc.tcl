@@ -152,9 +152,10 @@ set clock_gate_by_chain 1
 set clock_max_slew   60
 
 # Timing repair behind the tree
-# The spine's flops sit up to 14 buffers and a clock gate deep, behind the balance to the tiles'
-# own insertion delay, and the 5% derates on that depth leave thousands of flop-to-flop and port
-# paths short of hold, so hold repair may add twice its usual share of buffers.
+# Inputs are timed from the mean clock arrival without common path credit, so the 5% derates on the
+# whole clock path of the A, B and L2 input registers leave their port paths up to 33 ps short of
+# hold. Those paths take about 3,400 of the top's 5,750 hold buffers (run siegenite_tc_clock_1), so
+# hold repair may add twice its usual share of buffers.
 set hold_margin      6
 set hold_max_buffer_percent 40
 
