@@ -252,6 +252,7 @@ clean:
 
 include scripts/checks.mk
 include scripts/netlist_run.mk
+include scripts/readback.mk
 
 # Whole sign-off of every level, from the tile up, then the own checks of the routed layouts
 # The top's run reads the tile's passing run from its default folder, so the tile goes first.
