@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began.
 Each finding below came with a failing case worked through the plan, and the
-plan was changed. A later reading of the plan added the cases S1 to S4. The
+plan was changed. A later reading of the plan added the cases S1 to S4, and a
+reading of the finished block against other clock ratios added S5 to S7. The
 last column names the test or run that covers each finding and its result
 at the commit that this table belongs to.
 
@@ -107,8 +108,9 @@ at the commit that this table belongs to.
      - BUSY, read right after ENABLE is cleared, shows the core's state from
        before the write while a set is starting.
      - high
-     - BUSY is held for six fab cycles after every CTRL write and after a
-       fab reset, and while the core reports ENABLE or an open set.
+     - BUSY is held after every CTRL write and after a fab reset, and while
+       the core reports ENABLE or an open set. The hold was six fab cycles
+       until S5 replaced it by the core's echo.
      - Bench run ``test=control``. Passed.
    * - S3
      - "Drained" meant both the accumulator read and the result port, so
@@ -124,3 +126,51 @@ at the commit that this table belongs to.
      - Pending clears are kept per flag in the fab domain and sent until
        acknowledged. A pending bit reads 0.
      - Bench run ``test=flags``. Passed.
+   * - S5
+     - ENABLE = 1 and then 0 in back-to-back transfers, operands waiting at
+       both ports, with ``core_clk`` at 400 MHz or below against a 400 MHz
+       ``fab_clk``. BUSY was held for six fab cycles, however long the core
+       took to see the value, so it could read 0 while the core had still
+       to act on the pulse, and a pulse could open a set or not.
+     - high
+     - ENABLE crosses with a request toggle that the core echoes three core
+       cycles after its synchronizer, once ACTIVE covers any set that the
+       value let start. One value is in flight at a time, a later CTRL write
+       waits for the echo, and BUSY is held until it.
+     - Bench run ``test=control``, which ends with eight such pulses at
+       ``core_clk`` 250 MHz and four at 1.25 GHz: each must open a set, and
+       every STATUS read is held to the BUSY rules. Passed. On the RTL
+       before the fix it failed at 250 MHz: four of the eight pulses opened
+       no set, and BUSY read 0 in 58 reads before the core could have taken
+       the last value. No read showed BUSY = 0 with a set open at the ports,
+       because ACTIVE arrived about 2 ns before the hold ended.
+   * - S6
+     - A core reset of eight cycles or more in mid-traffic with a fast
+       ``core_clk`` against a 400 MHz ``fab_clk``. The set-completed toggle
+       was cleared eight core cycles into the reset, and only a count of
+       cycles kept that behind the fab side's stop, so JOBS could count a
+       set that never completed.
+     - medium
+     - The fab side returns its stopped state through a synchronizer, and
+       the core clears the toggle only once it sees it. The resume after
+       the reset stays timed: the specification (Resets) states the range.
+     - Bench run ``test=core_reset``, which ends with two 24-cycle core
+       resets in mid-traffic at ``core_clk`` 1.25 GHz and again at 250 MHz,
+       the second with the toggle at 1: JOBS must equal the sets completed
+       at the result port. Passed. The RTL before the fix also passed at
+       both: its clear reached the fab side about two fab cycles later than
+       the finding assumed. A diagnostic run at 2.5 GHz, outside the range
+       that the specification now states, counted 4 sets for 3 on that RTL
+       and none extra on the fixed one, where only the bench's own ratio
+       guard failed.
+   * - S7
+     - With ``core_clk`` at 400 MHz or below, ENABLE written 1, 0 and 1 with
+       a STEPS write between, in successive transfers: the STEPS transfer
+       register loads again while the core may still be capturing it from
+       the first rising edge.
+     - medium
+     - The register loads only with a value sent to the core, and a send
+       waits for the echo of the last one, which follows the capture.
+     - Found by reasoning on the crossing. No bench case drives a capture
+       into a reload, so it is covered only by the crossing argument in the
+       specification (Clocks and crossings).

@@ -120,7 +120,8 @@ reason = "no writable register has bits above 15, and a transfer is taken on HTR
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.active_q", "u_ahb_regs.clear_ack_q", "u_ahb_regs.clear_request_q", "u_ahb_regs.enable_q",
-        "u_ahb_regs.flags_q", "u_result_drain.done_toggle_q"]
+        "u_ahb_regs.flags_q", "u_result_drain.done_toggle_q", "u_ahb_regs.ctrl_request_q",
+        "u_ahb_regs.ctrl_echo_q", "u_ahb_regs.jobs_gate_q"]
 reason = "single-bit levels and toggles, each into a two-flop synchronizer"
 
 [[crossing]]
@@ -144,4 +145,4 @@ reason = "the FLAGS clear mask is held from the request until its acknowledge, a
 scheme = "qualified"
 from = ["u_ahb_regs.steps_transfer_q"]
 to = ["u_ahb_regs.core_last_step_q"]
-reason = "the STEPS transfer register loads only at an ENABLE write from 0 to 1, and the core takes it on the rising edge of the synchronized ENABLE"
+reason = "the STEPS transfer register loads only when a value sent to the core raises ENABLE, sends wait for the core's echo of the last one, and the core takes it on the rising edge of the synchronized ENABLE before it echoes"
