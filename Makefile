@@ -255,13 +255,14 @@ include scripts/netlist_run.mk
 include scripts/readback.mk
 
 # Whole sign-off of every level, from the tile up, then the own checks of the routed layouts
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
 # The top's run reads the tile's passing run from its default folder, so the tile goes first.
 .PHONY: signoff
 signoff:
 	$(MAKE) DESIGN=tc_tile gds
 	$(MAKE) DESIGN=siegenite_tc gds
 	$(MAKE) handoff
-	$(SIGNOFF) run signoff/tc_tile.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/siegenite_tc.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/tc_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/siegenite_tc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
 	$(MAKE) check-flat-timing clock-report top-clock-report
