@@ -81,8 +81,25 @@ like this one::
 The RTL of the same commit fails with the same errors at the same times in
 the simulator, and in Verilator at the first of them. The netlist follows
 its RTL, and the bench and the new register block disagree on BUSY after
-a CTRL write. This stays a listed miss until the RTL or the bench is
-changed, and the run on that commit's routed top must be repeated then.
+a CTRL write. The bench was then brought to the interface
+document's CTRL request and echo (commit e0194f2), and the run was repeated.
+
+Second run
+----------
+
+``make netlist-run`` on the same routed top (sha256 starting
+``fd0926fad0b8``, rebuilt byte for byte the same at the later commits) and
+the routed tile (``23edc9fc3b00``),
+with the bench of e0194f2, passed in 23 s on 2 threads::
+
+   FIGURE fp32_macs_per_cycle 64.00
+   BENCH PASS
+   FIGURE l2_latency_cycles 2
+   BENCH PASS
+   PASS: netlist-run: workload latency on the final netlists
+
+``make netlist-run-bad`` rejected the tile with two operand bits swapped in
+place (2,1) (``FAIL: workload: 34 errors reported``).
 
 The run is zero delay and checks no timing. It reads no SDF and no
 parasitics, and the models have no timing checks. Only two of the bench's
