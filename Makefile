@@ -261,7 +261,7 @@ include scripts/readback.mk
 signoff:
 	$(MAKE) DESIGN=tc_tile gds
 	$(MAKE) DESIGN=siegenite_tc gds
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-readback
 	$(SIGNOFF) run signoff/tc_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/siegenite_tc.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks CHECK_STAGE=final
