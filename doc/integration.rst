@@ -14,19 +14,27 @@ Views
 the installed tools and collects them under ``build/handoff/``, one folder a
 level, with a file of their SHA-256 sums:
 
-===================================  ===========================================
-file                                 content
-===================================  ===========================================
-``siegenite_tc.gds``                 layout, the tile's GDS merged in
-``siegenite_tc.lef``                 abstract, pins and the drawn metal near them
-``siegenite_tc_{ss,tt,ff}.lib``      timing of the ports at SS, TT and FF, each
-                                     written in a session of its own
-``siegenite_tc.v``                   routed netlist, tiles as instances
-``siegenite_tc.spef``                parasitics of the top level
-``siegenite_tc_{func,shift}.sdc``    each mode's constraints as the routed top
-                                     reads them, clocks propagated
-``tc_tile/``                         the same views of the tile
-===================================  ===========================================
+=================================  ============================  =====================================
+file                               written from                  leaves out
+=================================  ============================  =====================================
+``siegenite_tc.gds``               the routed top's DEF, the     nothing drawn; the kit's cells and
+                                   kit's cell GDS, the tile's    the tile are merged in
+                                   GDS
+``siegenite_tc.lef``               the routed top database       the metal beyond 2 um of the
+                                                                 outline, drawn as blockage
+``siegenite_tc_ss.lib``,           the routed top database with  shift mode (``scan_en`` has no arc)
+``_tt.lib``, ``_ff.lib``           its extraction, one corner    and power; the tiles are timed
+                                   a session, the tiles' view    through their views
+                                   of the same corner
+``siegenite_tc.v``                 the routed top database       the tiles' insides (instances of
+                                                                 ``tc_tile``), power pins
+``siegenite_tc.spef``              the routed top's extraction   the tiles' insides
+                                   at SS
+``siegenite_tc_{func,shift}.sdc``  each mode's constraints as    nothing: the port drivers and loads
+                                   the routed top reads them     are kept, and no file is sourced
+``tc_tile/``                       the same views of the routed  the same, for the tile
+                                   tile database
+=================================  ============================  =====================================
 
 The timing views are written from constraints without the port drivers,
 because a timing model would add the clock port's driver to every arc. The
@@ -34,28 +42,86 @@ abstracts keep the drawn shapes within 2 um of the outline and close each
 routing layer beyond that. Metal that touches a pin on its layer is part of
 that pin's port, so a wire that ends on a pin meets its own net there.
 
-Clocks and resets
------------------
+``make handoff-readback`` reads every view back as an integration flow would,
+and fails on a missing or unreadable view, a missing macro or an outline
+that differs. It times a wrapper around the macro in OpenSTA with each
+corner's Liberty, loads the routed netlist with its SPEF and each mode's
+SDC, places the LEF abstract in OpenROAD and opens the GDS in KLayout. In
+run handoff_readback_1 every step passed. Note that OpenSTA leaves the
+flops behind clock gates unclocked in shift mode, so time shift mode with
+another tool.
+
+Outline and pins
+----------------
+
+The macro is 295.488 x 355.050 um (104,913.0 um2), the tile inside it
+67.230 x 67.230 um. Its pins sit on the edges, each on a track of its layer:
+
+=======  ============================================  ======  =================  ==========
+edge     ports                                         layers  pin (um)           pitch (um)
+=======  ============================================  ======  =================  ==========
+west     ``a_*``, ``l2_in``, ``core_clk``,             M4, M6  0.084 x 0.024 M4,  0.096 M4,
+         ``core_rst_n``, beside the spine                      0.070 x 0.032 M6   0.064 M6
+east     ``ahb_*``, ``fab_clk``, ``fab_rst_n``,        M4, M6  as west            0.096 M4,
+         ``l2_out``, ``scan_*``, beside the spine                                 0.128 M6
+north    ``b_data[128c +: 128]`` above column c,       M5, M7  0.024 x 0.084 M5,  0.96 on each
+         ``b_valid`` and ``b_ready`` between columns           0.032 x 0.070 M7   layer
+         1 and 2
+south    ``res_data[128c +: 128]`` below column c,     M5, M7  as north           0.96 on each
+         ``res_valid`` and ``res_ready`` between                                  layer
+         columns 1 and 2
+=======  ============================================  ======  =================  ==========
+
+The west and east pins span y = 152.0 to 203.0 um, the height of the spine.
+Signal wires inside the outline use M2 to M7, and M8 and M9 carry only the
+supply mesh.
+
+Clocks
+------
 
 ``core_clk`` (900 MHz) enters at the west edge beside the spine and
-``fab_clk`` (400 MHz) at the east edge. The two are asynchronous, and every
-crossing inside the macro is synchronized or acknowledged. One rule of the
-register interface depends on the ratio: the JOBS count stays exact across
-a core reset while the ``fab_clk`` period is at most four ``core_clk``
-periods, so keep ``fab_clk`` above a quarter of ``core_clk`` (225 MHz at
-900 MHz, or ``core_clk`` up to 1.6 GHz at 400 MHz). BUSY, ENABLE, STEPS
-and the FLAGS clears need no relation between the clocks. In shift mode
-both run at 100 MHz with ``scan_en`` held at 1.
+``fab_clk`` (400 MHz) at the east edge. Both trees are inside the macro,
+and the port budgets below count from their mean arrival. The insertion
+delays are those of the project's clock report on the routed layout, flat,
+with the derates taken off, over the top's registers and the tiles' pin
+registers (run siegenite_tc_clock_1, and tc_tile_route_1 for the tile):
 
-``core_rst_n`` can be asserted and released at any time. It passes a
-two-flop synchronizer, and the pulse must cover two ``core_clk`` edges. A
-pulse of eight edges or more is needed at power-up, so that the count of
-completed sets starts from a known state. ``fab_rst_n`` is the AHB-Lite
-HRESETn: you must release it synchronously to ``fab_clk``, and it is timed
-like the other AHB inputs. In a simulation that starts from unknown values,
-hold it low with ``core_clk`` running for at least four fab cycles and six
-core cycles, so that the CTRL request and its echo are known when it is
-released.
+==============  ===================  ===================  =========
+clock           SS, min to max (ps)  FF, min to max (ps)  skew, SS
+==============  ===================  ===================  =========
+``core_clk``    273.3 to 327.7       173.7 to 202.5       54.3 ps
+``fab_clk``     53.1 to 59.5         31.5 to 35.5         6.5 ps
+tile's own      125.1 to 145.3       74.1 to 85.1         20.2 ps
+==============  ===================  ===================  =========
+
+The two clocks are asynchronous, and every crossing inside the macro is
+synchronized or acknowledged. One rule of the register interface depends
+on their ratio: the JOBS count stays exact across a core reset while the
+``fab_clk`` period is at most four ``core_clk`` periods. Keep ``fab_clk``
+above a quarter of ``core_clk`` (225 MHz at 900 MHz, or ``core_clk`` up to
+1.6 GHz at 400 MHz). BUSY, ENABLE, STEPS and the FLAGS clears need no
+relation between the clocks. The top bench runs at ``core_clk`` 250 MHz,
+900 MHz and 1.25 GHz against 400 MHz. In shift mode both clocks run at
+100 MHz with ``scan_en`` held at 1.
+
+Resets
+------
+
+Assert both resets at power-up with both clocks running. ``core_rst_n`` can
+be asserted and released at any time, asynchronously. It passes a two-flop
+synchronizer, and a pulse must cover two ``core_clk`` edges. The first pulse
+after power-up must cover eight edges or more, so that the count of
+completed sets starts from a known state. The ports stay closed (ready low)
+until six edges after the release, and STATUS.CORE_IN_RESET shows the core's
+state to software.
+
+``fab_rst_n`` is the AHB-Lite HRESETn: you must release it synchronously to
+``fab_clk``, and it is timed like the other AHB inputs. It clears ENABLE, and
+the core finishes its last started set. In a simulation that starts from
+unknown values, hold it low with ``core_clk`` running for at least four fab
+cycles and six core cycles, so that the CTRL request and its echo are known
+when it is released. Either reset can be applied alone while the other
+domain runs.
 
 Ports and timing
 ----------------
@@ -81,16 +147,37 @@ input in the same cycle, so the source and the sink can register them.
 Power
 -----
 
-The macro is fed on its M9 straps, where the core's grid attaches. The
-3% static drop per rail is shared as 1.0% in the tile and 2.0% at the top,
-so your grid must hold its own drop to the M9 pins within the core's share.
-M8 and M9 inside the outline carry only power.
+The supplies are ``VDD`` and ``VSS``, on M9 straps 1.6 um wide at a 10.8 um
+pitch over the whole outline, which are the macro's supply pins. The 3%
+static drop per rail is shared as 1.0% in the tile and 2.0% at the top, so
+your grid must hold its own drop to the M9 pins within the core's share.
+Sign-off's static analysis, with ideal supplies on the pins, gave 0.34%
+of drop in the tile (tc_tile_signoff_2) and 1.11% at the top
+(siegenite_tc_signoff_4).
+
+At the sustained workload, the bench's ``test=workload`` on the routed
+netlist at the typical corner, sign-off's power check gives 8.41 mW for
+one tile (tc_tile_signoff_2) and 160.5 mW for the macro
+(siegenite_tc_signoff_4). The top's figure includes the sixteen tiles, each
+counted with its own run's 8.41 mW (134.6 mW in all), and the top's own
+cells take 25.9 mW. Glitch power is not counted.
 
 Scan
 ----
 
-The macro has 72 scan chains: eight of the top and four in each tile. Chain
-7 holds every ``fab_clk`` flop, and the other chains hold only ``core_clk``
-flops. ASAP7's scan flop has only an inverted output, so a chain can invert
-its data. The flow's scan report (``reports/scan_chains.tsv`` of each
-level) lists each chain's length and polarity.
+The macro has 72 scan chains: eight of the top and four in each tile. In
+shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. ASAP7's scan
+flop has only an inverted output, so a chain can invert its data.
+
+===========  ===========  ============  ==============================
+chains       clock        flops each    content
+===========  ===========  ============  ==============================
+0 to 6       ``core_clk``  919 or 920   the top's ``core_clk`` flops
+7            ``fab_clk``   83           every ``fab_clk`` flop
+8 to 71      ``core_clk``  680 or 681   chain k of tile t is 8 + 4t + k
+===========  ===========  ============  ==============================
+
+The flow's scan report (``reports/scan_chains.tsv`` of each level) lists
+each chain's length, polarity and end flops. The sign-off equivalence check
+holds ``scan_en`` at 0, and the project's scan shift check shifts through
+all 72 chains of the routed netlists.

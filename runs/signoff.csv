@@ -1,21 +1,21 @@
 name,figure,value
-siegenite_tc,bench_cycles,961
+siegenite_tc,bench_cycles,945
 siegenite_tc,bench_fp32_macs_per_cycle,64
 siegenite_tc,bench_l2_latency_cycles,2
 siegenite_tc,bench_result_latency_cycles,11
-siegenite_tc,cell_area_um2,6255.02
+siegenite_tc,cell_area_um2,6130.28
 siegenite_tc,core_area_um2,102121
 siegenite_tc,die_area_um2,104913
-siegenite_tc,excepted_endpoints,108
+siegenite_tc,excepted_endpoints,120
 siegenite_tc,exceptions,8
-siegenite_tc,hold_slack_ns,0.00594
+siegenite_tc,hold_slack_ns,0.00672
 siegenite_tc,max_delays_ns,1.111
 siegenite_tc,period_ns,1.111
-siegenite_tc,power_mw,159.101
-siegenite_tc,setup_slack_ns,0.098272
-siegenite_tc,synth_cells,14523
-siegenite_tc,timed_endpoints,37160
-siegenite_tc,wire_length_um,841151
+siegenite_tc,power_mw,160.541
+siegenite_tc,setup_slack_ns,0.091435
+siegenite_tc,synth_cells,14533
+siegenite_tc,timed_endpoints,37194
+siegenite_tc,wire_length_um,840582
 tc_tile,bench_cycles,961
 tc_tile,bench_fp32_macs_per_cycle,64
 tc_tile,bench_l2_latency_cycles,2

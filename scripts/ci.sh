@@ -12,6 +12,7 @@ run_step() {
   shift
   local log=build/ci/$name.log
   local start=$(date +%s)
+  touch build/ci/$name.started
   echo "ci: $name: $*"
   if "$@" > "$log" 2>&1; then
     echo passed > build/ci/$name.result
@@ -48,6 +49,8 @@ run_step own-checks make checks
 wait
 
 # Count the results
+# Every step that started must have passed.
+started=$(ls build/ci/*.started | wc -l)
 passed=$(grep -lx passed build/ci/*.result 2>/dev/null | wc -l)
 failed=$(grep -lx failed build/ci/*.result 2>/dev/null | wc -l)
 if [ "$failed" -ne 0 ]; then
@@ -55,4 +58,5 @@ if [ "$failed" -ne 0 ]; then
 fi
 echo "ci: took $(( $(date +%s) - ci_start )) s"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 18 ]
+# A step that left no result failed too
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$started" ]

@@ -54,7 +54,7 @@ def region_of(column, row, pitch_x, pitch_y, tiles, spine):
     if spine and y0 < spine[1] and y1 > spine[0]:
         return "spine"
     array = (min(t[0] for t in tiles), min(t[1] for t in tiles), max(t[2] for t in tiles), max(t[3] for t in tiles))
-    if x1 <= array[0] or x0 >= array[2] or y1 <= array[1] or y0 >= array[3]:
+    if x0 < array[0] or x1 > array[2] or y0 < array[1] or y1 > array[3]:
         return "margin"
     return "channel"
 
