@@ -254,6 +254,7 @@ include scripts/checks.mk
 include scripts/netlist_run.mk
 include scripts/readback.mk
 include scripts/power.mk
+include scripts/power_estimate.mk
 
 # Whole sign-off of every level, from the tile up, then the own checks of the routed layouts
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
