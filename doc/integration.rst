@@ -2,10 +2,10 @@ Integration notes
 =================
 
 Siegenite-TC is delivered as one hard macro, ``siegenite_tc``, with its GDS,
-LEF abstract, Liberty views at the SS, TT and FF corners, netlist, SPEF and
-SDC by mode. It sits in the compute core between the operand buffers (west and
-north) and writeback (south), and carries the L2 read-return bus from west
-to east.
+LEF abstract, Liberty views at the SS, TT and FF corners, shift-mode Liberty
+views at SS and FF, netlist, SPEF and SDC by mode. It sits in the compute
+core between the operand buffers (west and north) and writeback (south), and
+carries the L2 read-return bus from west to east.
 
 Views
 -----
@@ -22,10 +22,13 @@ file                               written from                  leaves out
                                    GDS
 ``siegenite_tc.lef``               the routed top database       the metal beyond 2 um of the
                                                                  outline, drawn as blockage
-``siegenite_tc_ss.lib``,           the routed top database with  shift mode (``scan_en`` has no arc)
-``_tt.lib``, ``_ff.lib``           its extraction, one corner    and power; the tiles are timed
-                                   a session, the tiles' view    through their views
+``siegenite_tc_ss.lib``,           the routed top database with  shift mode, which the shift views
+``_tt.lib``, ``_ff.lib``           its extraction, one corner    model, and power; the tiles are
+                                   a session, the tiles' view    timed through their views
                                    of the same corner
+``siegenite_tc_ss_shift.lib``,     the same, with the shift      ``scan_en`` and its change between
+``_ff_shift.lib``                  constraints and the tiles'    shift and capture, the TT corner
+                                   shift views                   and power
 ``siegenite_tc.v``                 the routed top database       the tiles' insides (instances of
                                                                  ``tc_tile``), power pins
 ``siegenite_tc.spef``              the routed top's extraction   the tiles' insides
@@ -42,14 +45,56 @@ abstracts keep the drawn shapes within 2 um of the outline and close each
 routing layer beyond that. Metal that touches a pin on its layer is part of
 that pin's port, so a wire that ends on a pin meets its own net there.
 
+Time the macro with propagated clocks and with the derates of its own
+constraints (5% early and late on cells and wires). The setup and hold arcs
+already include the macro's clock tree and derates, while the clock-to-output
+arcs take your derates. Timed that way, the scan ports of both levels came
+within 1.4 ps of the routed databases in the shift views at SS and FF (run
+handoff_readback_2). With ideal clocks, OpenSTA read the hold of the tile's
+``scan_in[3]`` 129.8 ps better than the routed database, so do not time
+hold that way.
+
 ``make handoff-readback`` reads every view back as an integration flow would,
 and fails on a missing or unreadable view, a missing macro or an outline
 that differs. It times a wrapper around the macro in OpenSTA with each
 corner's Liberty, loads the routed netlist with its SPEF and each mode's
-SDC, places the LEF abstract in OpenROAD and opens the GDS in KLayout. In
-run handoff_readback_1 every step passed. Note that OpenSTA leaves the
-flops behind clock gates unclocked in shift mode, so time shift mode with
-another tool.
+SDC, places the LEF abstract in OpenROAD and opens the GDS in KLayout. For
+the shift views it also fails unless every scan port has arcs to a clock
+and a clocked setup and hold path at the 10 ns period. In run
+handoff_readback_2 all 24 steps passed. The step that times the routed
+netlist in shift mode still runs in OpenSTA, which leaves the flops behind
+clock gates unclocked there.
+
+Shift mode
+----------
+
+The shift views model the macro with ``scan_en`` at 1 and both clocks at
+10 ns, as the shift constraints set them. Read them in place of the
+functional views of the same corner when you time scan shift. The cell is
+the same (``siegenite_tc``), and the libraries are named
+``siegenite_tc_ss_shift`` and ``siegenite_tc_ff_shift``. Every ``scan_in``
+bit has setup and hold arcs and every ``scan_out`` bit a clock-to-output arc,
+against ``core_clk`` or, for bit 7, ``fab_clk``.
+
+OpenSTA passes no rising edge through an ICG whose SE pin is held at 1, so
+a view that it writes with ``scan_en`` held at the port loses the arcs of
+every chain whose end flop sits behind a clock gate. The view session therefore
+holds the SE pins of the scan flops at 1 and leaves the clock gates' SE
+pins free, with their SE checks switched off. It stops if a flop's SE pin
+does not read 1 from ``scan_en``, or if a register's clock pin then sees no
+rising clock edge.
+
+Note these limits of the shift views:
+
+- ``scan_en`` has no arc, so its change between shift and capture is not
+  timed. Capture is timed with the functional views.
+- The clock gates' enable checks that the kit's library gives without a
+  condition stay in, as they do in the routed database, although the
+  enable has no effect while SE is 1.
+- With SE free, the gates' falling-edge arc that SE at 1 would switch off
+  stays on. It lengthens one table, the latest falling clock tree path of
+  ``core_clk``, by at most 0.33 ps.
+- There is no TT shift view, and no power.
 
 Outline and pins
 ----------------

@@ -9,6 +9,8 @@ TILE_LEF    := $(TILE_VIEWS)/tc_tile.lef
 TILE_LIB_SS := $(TILE_VIEWS)/tc_tile_ss.lib
 TILE_LIB_TT := $(TILE_VIEWS)/tc_tile_tt.lib
 TILE_LIB_FF := $(TILE_VIEWS)/tc_tile_ff.lib
+SHIFT_CORNERS := ss ff
+TILE_SHIFT_LIBS := $(foreach corner,$(SHIFT_CORNERS),$(TILE_VIEWS)/tc_tile_$(corner)_shift.lib)
 TILE_SDC    := $(wildcard constraints/tc_tile_*.sdc)
 TILE_SUM    := $(TILE_VIEWS)/sums/tile_db.sha256
 
@@ -50,37 +52,44 @@ $(TILE_GDS): $(TILE_DB)
 endif
 
 .PHONY: tile-views
-tile-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF)
+tile-views: $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) $(TILE_SHIFT_LIBS)
 
 $(TILE_SUM): $(TILE_DB) $(TILE_SDC) $(RCX_RULES) FORCE
 	@$(call content_sum,$(TILE_DB) $(TILE_SDC) $(RCX_RULES),tc_tile $(TOOL_VERSIONS),$@)
 
 # Write each corner's timing view in a session of its own, the abstract with the slow one
+# $(call TILE_VIEW,CORNER,SDC,MODE), with MODE empty for the functional views
 TILE_CORNER_LIBS_ss := $(LIBS_SS_LVT)
 TILE_CORNER_LIBS_tt := $(LIBS_TT_LVT)
 TILE_CORNER_LIBS_ff := $(LIBS_FF_LVT)
 TILE_VIEW = mkdir -p $(TILE_VIEWS)/logs; \
-  VIEW_NAME=tc_tile VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=$(1) VIEW_DB=$(TILE_DB) VIEW_SDC=$(tc_tile_SDC) \
-  LIB_FILES="$(TILE_CORNER_LIBS_$(1))" $(call run_pnr,flow/views.tcl) 2>&1 | tee $(TILE_VIEWS)/logs/views_$(1).log
+  VIEW_NAME=tc_tile VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=$(1) VIEW_DB=$(TILE_DB) VIEW_SDC=$(2) VIEW_MODE=$(3) \
+  LIB_FILES="$(TILE_CORNER_LIBS_$(1))" $(call run_pnr,flow/views.tcl) 2>&1 | tee $(TILE_VIEWS)/logs/views_$(1)$(3).log
 
 $(TILE_LEF) $(TILE_LIB_SS) &: $(TILE_SUM) flow/views.tcl
-	$(call TILE_VIEW,ss)
+	$(call TILE_VIEW,ss,$(tc_tile_SDC))
 
 $(TILE_VIEWS)/tc_tile_%.lib: $(TILE_SUM) flow/views.tcl
-	$(call TILE_VIEW,$*)
+	$(call TILE_VIEW,$*,$(tc_tile_SDC))
+
+# Shift-mode views read the wires that the functional view of their corner extracted
+$(TILE_VIEWS)/tc_tile_%_shift.lib: $(TILE_VIEWS)/tc_tile_%.lib $(TILE_SUM) flow/views.tcl
+	$(call TILE_VIEW,$*,constraints/tc_tile_shift.sdc,shift)
 
 # Hand-off views of both levels
-# Each level gets its GDS, abstract, timing views at SS, TT and FF, routed netlist, extracted wires
-# and the constraints of each mode as its routed database reads them.
+# Each level gets its GDS, abstract, timing views at SS, TT and FF, shift-mode timing views at SS and
+# FF, routed netlist, extracted wires and the constraints of each mode as its routed database reads them.
 HANDOFF    := build/handoff
 TOP_DB     := build/siegenite_tc/final.odb
 TOP_VIEWS  := $(HANDOFF)/siegenite_tc
 TOP_SUM    := $(TOP_VIEWS)/sums/top_db.sha256
 MODES      := func shift
-TOP_CORNER_LIBS = $(TILE_CORNER_LIBS_$(1)) $(TILE_VIEWS)/tc_tile_$(1).lib
+SHIFT_VIEWS := $(foreach corner,$(SHIFT_CORNERS),_$(corner)_shift.lib)
+TOP_CORNER_LIBS = $(TILE_CORNER_LIBS_$(1)) $(TILE_VIEWS)/tc_tile_$(1)$(2).lib
+# $(call TOP_VIEW,CORNER,SDC,MODE,TILE_VIEW_SUFFIX)
 TOP_VIEW = mkdir -p $(TOP_VIEWS)/logs; \
   VIEW_NAME=siegenite_tc VIEW_DIR=$(TOP_VIEWS) VIEW_CORNER=$(1) VIEW_DB=$(TOP_DB) VIEW_SDC=$(2) VIEW_MODE=$(3) \
-  LIB_FILES="$(call TOP_CORNER_LIBS,$(if $(filter sdc,$(1)),ss,$(1)))" $(call run_pnr,flow/views.tcl) 2>&1 | \
+  LIB_FILES="$(call TOP_CORNER_LIBS,$(if $(filter sdc,$(1)),ss,$(1)),$(4))" $(call run_pnr,flow/views.tcl) 2>&1 | \
   tee $(TOP_VIEWS)/logs/views_$(1)$(3).log
 
 ifneq ($(DESIGN),siegenite_tc)
@@ -98,6 +107,11 @@ $(TOP_VIEWS)/siegenite_tc.lef $(TOP_VIEWS)/siegenite_tc_ss.lib &: $(TOP_SUM) flo
 $(TOP_VIEWS)/siegenite_tc_%.lib: $(TOP_SUM) flow/views.tcl
 	$(call TOP_VIEW,$*,$(siegenite_tc_SDC))
 
+# Time the tiles through their own shift views of the same corner
+$(TOP_VIEWS)/siegenite_tc_%_shift.lib: $(TOP_VIEWS)/siegenite_tc_%.lib $(TILE_VIEWS)/tc_tile_%_shift.lib $(TOP_SUM) \
+                                       constraints/siegenite_tc_shift.sdc constraints/siegenite_tc_common.sdc flow/views.tcl
+	$(call TOP_VIEW,$*,constraints/siegenite_tc_shift.sdc,shift,_shift)
+
 $(TOP_VIEWS)/siegenite_tc_%.sdc: $(TOP_SUM) constraints/siegenite_tc_%.sdc constraints/siegenite_tc_common.sdc flow/views.tcl
 	$(call TOP_VIEW,sdc,constraints/siegenite_tc_$*.sdc,$*)
 
@@ -109,22 +123,23 @@ $(TILE_HANDOFF)/tc_tile_%.sdc: $(TILE_SUM) constraints/tc_tile_%.sdc constraints
 	  VIEW_MODE=$* LIB_FILES="$(LIBS_SS_LVT)" $(call run_pnr,flow/views.tcl) 2>&1 | tee $(TILE_HANDOFF)/logs/views_sdc$*.log
 
 .PHONY: handoff
-handoff: $(TILE_VIEWS)/tc_tile.lef $(addprefix $(TILE_VIEWS)/tc_tile_,ss.lib tt.lib ff.lib) \
+handoff: $(TILE_VIEWS)/tc_tile.lef $(addprefix $(TILE_VIEWS)/tc_tile_,ss.lib tt.lib ff.lib) $(TILE_SHIFT_LIBS) \
          $(addprefix $(TILE_HANDOFF)/tc_tile_,$(addsuffix .sdc,$(MODES))) \
          $(TOP_VIEWS)/siegenite_tc.lef $(addprefix $(TOP_VIEWS)/siegenite_tc_,ss.lib tt.lib ff.lib) \
+         $(addprefix $(TOP_VIEWS)/siegenite_tc,$(SHIFT_VIEWS)) \
          $(addprefix $(TOP_VIEWS)/siegenite_tc_,$(addsuffix .sdc,$(MODES)))
 	$(MAKE) DESIGN=tc_tile gds
 	$(MAKE) DESIGN=siegenite_tc gds
 	cp build/tc_tile/final.gds $(TILE_HANDOFF)/tc_tile.gds
 	cp build/tc_tile/final.v $(TILE_HANDOFF)/tc_tile.v
 	cp $(TILE_VIEWS)/tc_tile.lef $(TILE_VIEWS)/tc_tile_ss.lib $(TILE_VIEWS)/tc_tile_tt.lib $(TILE_VIEWS)/tc_tile_ff.lib \
-	  $(TILE_VIEWS)/tc_tile_ss.spef $(TILE_HANDOFF)/
+	  $(TILE_SHIFT_LIBS) $(TILE_VIEWS)/tc_tile_ss.spef $(TILE_HANDOFF)/
 	mv $(TILE_HANDOFF)/tc_tile_ss.spef $(TILE_HANDOFF)/tc_tile.spef
 	cp build/siegenite_tc/final.gds $(TOP_VIEWS)/siegenite_tc.gds
 	cp build/siegenite_tc/final.v $(TOP_VIEWS)/siegenite_tc.v
 	cp $(TOP_VIEWS)/siegenite_tc_ss.spef $(TOP_VIEWS)/siegenite_tc.spef
 	@cd $(HANDOFF) && for level in tc_tile siegenite_tc; do \
-	  for view in .gds .lef .v .spef _ss.lib _tt.lib _ff.lib $(addprefix _,$(addsuffix .sdc,$(MODES))); do \
+	  for view in .gds .lef .v .spef _ss.lib _tt.lib _ff.lib $(SHIFT_VIEWS) $(addprefix _,$(addsuffix .sdc,$(MODES))); do \
 	    test -s $$level/$$level$$view || { echo "FAIL: handoff: $$level/$$level$$view is missing or empty"; exit 1; }; \
 	  done; done; sha256sum */*.gds */*.lef */*.v */*.spef */*.lib */*.sdc > SHA256SUMS
 	@echo "handoff: every view of both levels in $(HANDOFF), sums in $(HANDOFF)/SHA256SUMS"

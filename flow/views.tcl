@@ -136,23 +136,65 @@ set ::skip_driving_cells 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
+set view ${name}_$corner
+
+# Hold the scan flops' SE pins in shift mode, and leave the clock gates' SE free
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and a view written that way
+# loses the scan arcs of the flops behind the gate. Every flop SE pin must read 1 from scan_en before
+# the hold moves to the pins. The gates' SE checks are switched off, because the tester holds scan_en
+# still while shifting.
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) eq "shift"} {
+  set view ${name}_${corner}_shift
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set scan_enables [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+  set held [lmap pin $scan_enables { expr {[sta::pin_sim_logic_value $pin] eq "1"} }]
+  if {0 in $held || [llength $scan_enables] != [llength $flops]} {
+    error "[llength [lsearch -all $held 0]] of [llength $flops] scan flops' SE pins do not read 1 in shift mode"
+  }
+  set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+  if {[llength $gates]} {
+    set_disable_timing -from CLK -to SE $gates
+  }
+  step "shift mode: SE held at 1 on [llength $flops] flops, left free on [llength $gates] clock gates"
+}
+
+# Stop if a register's clock pin sees no rising clock edge
+# A gate that passes only the falling edge still counts as a clock for is_clock and all_registers,
+# so the arrivals are read instead.
+set registers [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  with_output_to_variable arrival [list report_arrival $pin]
+  if {![regexp {\(\S+ \^\) r -?[0-9.]+:} $arrival]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] of [llength $registers] register clock pins see no rising clock edge, such as [lindex $unclocked 0]"
+}
+step "all [llength $registers] register clock pins see a rising clock edge"
 
 # Extract the wires
-# The timer takes the extraction through a SPEF file.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $view_dir/${name}_$corner.spef
+# The timer takes the extraction through a SPEF file. The shift view reads the one that the
+# functional view of its corner wrote.
+if {$view eq "${name}_$corner"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $view_dir/${name}_$corner.spef
+}
 read_spef $view_dir/${name}_$corner.spef
 report_clock_latency -digits 1
 
 # Write the timing view
-write_timing_model -library_name ${name}_$corner -cell_name $name $view_dir/${name}_$corner.lib
-step "wrote $view_dir/${name}_$corner.lib"
+write_timing_model -library_name $view -cell_name $name $view_dir/$view.lib
+step "wrote $view_dir/$view.lib"
 
 # Write the abstract once, with the slow corner
 # Shapes within 2 um of the edge are kept as drawn and the rest of each busy layer is closed. Merged
 # shapes would cover the metal beside the pins, where the level above then reads its vias onto the
 # pins as shorts.
-if {$corner eq "ss"} {
+if {$view eq "${name}_ss"} {
   write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $view_dir/$name.lef.raw
   move_pin_metal $view_dir/$name.lef.raw $view_dir/$name.lef 1.0
   file delete $view_dir/$name.lef.raw

@@ -6,15 +6,23 @@ READBACK_VIEWS   ?= $(HANDOFF)
 READBACK_DIR     ?= build/readback
 READBACK_LEVELS  := tc_tile siegenite_tc
 READBACK_CORNERS := ss tt ff
+READBACK_MODES   := func shift
 READBACK_LOGS     = $(READBACK_DIR)/logs
 STA              ?= sta
 READBACK_PYTHON  ?= $(or $(PYTHON_EXE),$(PYTHON))
 
-# Frozen outlines, and the clock periods in ps, the time unit of the views
+# Frozen outlines, and the clock periods of each mode in ps, the time unit of the views
 READBACK_OUTLINE_tc_tile      := 67.230 67.230
 READBACK_OUTLINE_siegenite_tc := 295.488 355.050
-READBACK_PERIODS := core_clk=1111 fab_clk=2500
-readback_clocks   = $(foreach clock,$($(1)_CLOCKS),$(filter $(clock)=%,$(READBACK_PERIODS)))
+READBACK_PERIODS_func  := core_clk=1111 fab_clk=2500
+READBACK_PERIODS_shift := core_clk=10000 fab_clk=10000
+readback_clocks = $(foreach clock,$($(1)_CLOCKS),$(filter $(clock)=%,$(READBACK_PERIODS_$(2))))
+
+# Timing views of each mode: their corners, file suffix, and the ports that must have arcs to a clock
+READBACK_CORNERS_func  := $(READBACK_CORNERS)
+READBACK_CORNERS_shift := $(SHIFT_CORNERS)
+READBACK_SUFFIX_shift  := _shift
+READBACK_SCAN_shift    := scan_in* scan_out*
 
 # Blocks inside each level, with their count
 READBACK_BLOCKS_siegenite_tc := tc_tile
@@ -55,23 +63,29 @@ endef
 define readback_present
 missing=0; \
 for level in $(READBACK_LEVELS); do \
-  for view in .gds .lef .v .spef $(foreach corner,$(READBACK_CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc); do \
+  for view in .gds .lef .v .spef $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS_$(mode)), \
+      _$(corner)$(READBACK_SUFFIX_$(mode)).lib)) $(foreach mode,$(MODES),_$(mode).sdc); do \
     test -s $(READBACK_VIEWS)/$$level/$$level$$view || { echo "FAIL: views: $$level/$$level$$view is missing or empty"; missing=1; }; \
   done; \
 done; \
 [ $$missing -eq 0 ] && echo "PASS: views: every view of $(READBACK_LEVELS) is present"
 endef
 
-# Wrapper and constraints of a chip around the level, from its Liberty and LEF: $(call readback_pins,LEVEL)
+# Wrapper and constraints of a chip around the level in one mode, from its Liberty and LEF:
+# $(call readback_pins,LEVEL,MODE)
 readback_pins = mkdir -p $(READBACK_DIR)/$(1) && $(PYTHON) scripts/readback_wrapper.py --cell $(1) \
-  $(foreach corner,$(READBACK_CORNERS),--liberty $(call readback_view,$(1),_$(corner).lib)) \
-  --lef $(call readback_view,$(1),.lef) $(addprefix --clock ,$(call readback_clocks,$(1))) \
-  --wrapper $(READBACK_DIR)/$(1)/chip.v --constraints $(READBACK_DIR)/$(1)/chip.sdc
+  $(foreach corner,$(READBACK_CORNERS_$(2)),--liberty $(call readback_view,$(1),_$(corner)$(READBACK_SUFFIX_$(2)).lib)) \
+  --lef $(call readback_view,$(1),.lef) $(addprefix --clock ,$(call readback_clocks,$(1),$(2))) \
+  $(foreach pattern,$(READBACK_SCAN_$(2)),--clocked '$(pattern)') \
+  --wrapper $(READBACK_DIR)/$(1)/chip$(READBACK_SUFFIX_$(2)).v \
+  --constraints $(READBACK_DIR)/$(1)/chip$(READBACK_SUFFIX_$(2)).sdc
 
-# $(call readback_timing,LEVEL,CORNER)
-readback_timing = READBACK_LEVEL=$(1) READBACK_CORNER=$(2) CELL_LIBS="$(READBACK_KIT_LIBS_$(2))" \
-  MACRO_LIB=$(call readback_view,$(1),_$(2).lib) WRAPPER=$(READBACK_DIR)/$(1)/chip.v \
-  CHIP_SDC=$(READBACK_DIR)/$(1)/chip.sdc $(call run_sta,scripts/readback_timing.tcl)
+# $(call readback_timing,LEVEL,CORNER,MODE)
+readback_timing = READBACK_LEVEL=$(1) READBACK_CORNER=$(2) READBACK_MODE=$(3) CELL_LIBS="$(READBACK_KIT_LIBS_$(2))" \
+  MACRO_LIB=$(call readback_view,$(1),_$(2)$(READBACK_SUFFIX_$(3)).lib) \
+  WRAPPER=$(READBACK_DIR)/$(1)/chip$(READBACK_SUFFIX_$(3)).v CHIP_SDC=$(READBACK_DIR)/$(1)/chip$(READBACK_SUFFIX_$(3)).sdc \
+  READBACK_PERIODS="$(call readback_clocks,$(1),$(3))" READBACK_SCAN="$(READBACK_SCAN_$(3))" \
+  $(call run_sta,scripts/readback_timing.tcl)
 
 # $(call readback_routed,LEVEL,MODE)
 readback_routed = READBACK_LEVEL=$(1) READBACK_MODE=$(2) CELL_LIBS="$(READBACK_KIT_LIBS_ss)" \
@@ -101,9 +115,10 @@ handoff-readback: $(READBACK_SCRIPTS)
 	@mkdir -p $(READBACK_LOGS)
 	@$(call readback_step,sums,$(readback_sums))
 	@$(call readback_step,views,$(readback_present))
-	@$(foreach level,$(READBACK_LEVELS),$(call readback_step,pins_$(level),$(call readback_pins,$(level)));)
-	@$(foreach level,$(READBACK_LEVELS),$(foreach corner,$(READBACK_CORNERS), \
-	  $(call readback_step,timing_$(level)_$(corner),$(call readback_timing,$(level),$(corner)));))
+	@$(foreach mode,$(READBACK_MODES),$(foreach level,$(READBACK_LEVELS), \
+	  $(call readback_step,pins_$(level)$(READBACK_SUFFIX_$(mode)),$(call readback_pins,$(level),$(mode)));))
+	@$(foreach mode,$(READBACK_MODES),$(foreach level,$(READBACK_LEVELS),$(foreach corner,$(READBACK_CORNERS_$(mode)), \
+	  $(call readback_step,timing_$(level)_$(corner)$(READBACK_SUFFIX_$(mode)),$(call readback_timing,$(level),$(corner),$(mode)));)))
 	@$(foreach level,$(READBACK_LEVELS),$(foreach mode,$(MODES), \
 	  $(call readback_step,routed_$(level)_$(mode),$(call readback_routed,$(level),$(mode)));))
 	@$(foreach level,$(READBACK_LEVELS),$(call readback_step,physical_$(level),$(call readback_physical,$(level)));)
@@ -116,7 +131,8 @@ handoff-readback: $(READBACK_SCRIPTS)
 	if [ $$failed -ne 0 ]; then echo "FAIL: handoff-readback: $$failed of $$steps steps failed, $$warnings warnings"; exit 1; fi; \
 	echo "PASS: handoff-readback: $$steps steps, $$warnings warnings, summary in $(READBACK_DIR)/summary.txt"
 
-# Views with a Liberty file cut short, a LEF whose macro is renamed and wires with one net taken out
+# Views with a Liberty file cut short, a LEF whose macro is renamed, wires with one net taken out and a
+# shift view that lost the arcs of one scan input
 READBACK_BAD     := tests/cases/handoff_readback_bad
 READBACK_BAD_DIR := $(CHECK_CASES)/handoff_readback_bad
 

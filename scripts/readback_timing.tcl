@@ -2,7 +2,8 @@
 
 set level $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
-set step "timing $level $corner"
+set mode $::env(READBACK_MODE)
+set step "timing $level $corner[expr {$mode eq "func" ? "" : " $mode"}]"
 set failures 0
 
 proc fail {text} {
@@ -53,6 +54,17 @@ foreach clock [get_clocks *] {
   puts "$step: clock [get_name $clock] period [get_property $clock period]"
 }
 
+# Check the periods of the mode
+foreach entry $::env(READBACK_PERIODS) {
+  lassign [split $entry =] name period
+  set clock [get_clocks -quiet $name]
+  if {[llength $clock] != 1} {
+    fail "no clock $name"
+  } elseif {abs([get_property $clock period] - $period) > 0.01} {
+    fail "clock $name has a period of [get_property $clock period], not $period"
+  }
+}
+
 # Count the macro's arcs that the timer built
 set arcs [concat {*}[get_timing_edges -of_objects $macro]]
 puts "$step: [llength $arcs] timing arcs on u_macro"
@@ -76,6 +88,44 @@ foreach clock [get_clocks *] {
       continue
     }
     puts "$step: worst $delay slack of [get_name $clock] [format %.1f [get_property [lindex $paths 0] slack]]"
+  }
+}
+
+# Check that every scan port has a clocked setup and hold path through the macro
+# An input's paths end at the macro's setup and hold arcs, and an output's start at its clock-to-output arc.
+foreach pattern $::env(READBACK_SCAN) {
+  set ports [get_ports -quiet $pattern]
+  if {[llength $ports] == 0} {
+    fail "no port matches $pattern"
+    continue
+  }
+  set clocked [dict create]
+  foreach port $ports {
+    set name [get_full_name $port]
+    set input [expr {[get_property $port direction] eq "input"}]
+    set slacks {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -path_delay $delay -group_path_count 1 \
+        {*}[expr {$input ? [list -from $port] : [list -to $port]}]]
+      if {[llength $paths] == 0} {
+        fail "$name has no $delay path"
+        break
+      }
+      set path [lindex $paths 0]
+      set clock [get_property $path [expr {$input ? "endpoint_clock" : "startpoint_clock"}]]
+      if {$clock eq "" || $clock eq "NULL"} {
+        fail "$name has no clock on its $delay path"
+        break
+      }
+      lappend slacks [format %.1f [get_property $path slack]]
+    }
+    if {[llength $slacks] == 2} {
+      dict lappend clocked [get_name $clock] $name
+      puts "$step: $name [get_name $clock] max slack [lindex $slacks 0] min slack [lindex $slacks 1]"
+    }
+  }
+  dict for {clock names} $clocked {
+    puts "$step: [llength $names] of [llength $ports] ports $pattern timed against $clock"
   }
 }
 finish

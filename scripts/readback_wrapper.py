@@ -2,6 +2,7 @@
 """Chip wrapper of a hard macro, from its hand-off views"""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -181,6 +182,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True, help='first one writes the wrapper')
     parser.add_argument('--lef', required=True)
     parser.add_argument('--clock', action='append', default=[], help='NAME=PERIOD in ps, the unit of the views')
+    parser.add_argument('--clocked', action='append', default=[],
+                        help='pattern of pins that must have an arc to a clock in every view')
     parser.add_argument('--wrapper', required=True)
     parser.add_argument('--constraints', required=True)
     args = parser.parse_args()
@@ -219,6 +222,20 @@ def main():
                  if name not in periods and not pin['clocks'] & set(periods)]
     print(f'pins {level}: {len(unclocked)} pins with no arc to a clock: {" ".join(unclocked)}')
 
+    # Check that the named pins have arcs to a clock in every view
+    for view, view_pins, _ in corners:
+        for pattern in args.clocked:
+            names = sorted(name for name in view_pins if fnmatch.fnmatchcase(name, pattern))
+            missing = [name for name in names if not view_pins[name]['clocks'] & set(periods)]
+            if not names:
+                print(f'FAIL: pins {level}: no pin matches {pattern} in {view}')
+            elif missing:
+                print(f'FAIL: pins {level}: {len(missing)} of {len(names)} pins {pattern} have no arc to a clock '
+                      f'in {view}: {" ".join(missing[:8])}')
+            else:
+                print(f'pins {level}: {view}: all {len(names)} pins {pattern} have arcs to a clock')
+            failures += not names or bool(missing)
+
     # Compare the corners with each other and with the abstract
     directions = {name: pin['direction'] for name, pin in pins.items()}
     for other, other_pins, _ in corners[1:]:
@@ -241,7 +258,8 @@ def main():
     if failures:
         return 1
     print(f'PASS: pins {level}: {len(args.liberty)} Liberty views and the LEF have the same {len(pins)} '
-          f'signal pins and directions')
+          f'signal pins and directions' + (f', and every {" and ".join(args.clocked)} pin has arcs to a clock'
+                                           if args.clocked else ''))
     return 0
 
 

@@ -25,6 +25,29 @@ def replace(out, view, text):
         handle.write(text)
 
 
+def drop_timing(text, pin):
+    """The text without the timing groups of one pin"""
+    start = text.index(f'pin("{pin}") {{')
+    depth = 0
+    groups = []
+    cut = None
+    for index in range(start, len(text)):
+        if text.startswith('timing() {', index) and cut is None:
+            cut = (index, depth)
+        if text[index] == '{':
+            depth += 1
+        elif text[index] == '}':
+            depth -= 1
+            if cut and depth == cut[1]:
+                groups.append((cut[0], index + 1))
+                cut = None
+            if depth == 0:
+                break
+    for begin, end in reversed(groups):
+        text = text[:begin] + text[end:]
+    return text, len(groups)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--views', required=True)
@@ -63,6 +86,17 @@ def main():
     name = re.search(rf'^\{match.group(1)} (\S+)$', text, flags=re.M)
     replace(args.out, view, text[:match.start()] + text[match.end():])
     print(f'make_bad: wires of net {name.group(1) if name else match.group(1)} taken out of {view}')
+
+    # Take the arcs of scan_in[3] out of the tile's SS shift view, as when its flop loses its clock
+    view = 'tc_tile/tc_tile_ss_shift.lib'
+    with open(os.path.join(args.views, view)) as handle:
+        text = handle.read()
+    text, count = drop_timing(text, 'scan_in[3]')
+    if count != 2:
+        print(f'make_bad: took {count} timing groups of scan_in[3] out of {view}, not 2')
+        return 1
+    replace(args.out, view, text)
+    print(f'make_bad: setup and hold arcs of scan_in[3] taken out of {view}')
     return 0
 
 

@@ -76,9 +76,18 @@ What the sign-off runs and the project's checks leave out:
 - The sign-off equivalence checks compare with `scan_en` at 0, so the scan
   outputs are not compared. The project's scan shift check shifts through
   all 72 chains of the routed netlists.
-- The hand-off Liberty views model functional mode only, and OpenSTA, as
-  installed, leaves the flops behind clock gates unclocked in shift mode
-  (runs/handoff_readback_1.rst).
+- The shift-mode Liberty views come at SS and FF only, and `scan_en` has
+  no arc in any view, so its change between shift and capture is not
+  timed. The views' setup and hold arcs include the macro's clock tree and
+  derates, but the clock-to-output arcs leave the derates to the chip, so
+  time the macro with propagated clocks and 5% derates. That was compared
+  with the routed databases on the shift views' scan ports only (Integration
+  notes, section "Views"; run record "Hand-off views read back, second
+  run").
+- OpenSTA, as installed, leaves the flops behind clock gates unclocked in
+  shift mode, so the readback's routed shift step leaves 400 endpoints of
+  the tile and 11,368 of the top unconstrained. The shift views avoid this
+  by holding the scan flops' SE pins at 1 rather than `scan_en`.
 - The netlist run of the whole array is zero-delay, with two of the bench's
   tests and one seed each.
 - The top keeps 5,750 hold buffers, mostly on the A, B and L2 input
@@ -147,7 +156,7 @@ Single stages:
     make DESIGN=tc_tile equiv          # equivalence with the RTL
     make top-place                     # top through detailed placement
     make top-gds                       # top through routing and the merged GDS
-    make handoff                       # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make handoff                       # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
     make handoff-readback              # read every hand-off view back
     make netlist-run                   # bench workload and latency on the routed netlists
     make hold-classes DESIGN=siegenite_tc   # hold paths and buffers by class
