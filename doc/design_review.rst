@@ -4,9 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work began.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed. A later reading of the plan added the cases S1 to S4, and a
-reading of the finished block against other clock ratios added S5 to S7. The
-last column names the test or run that covers each finding and its result
-at the commit that this table belongs to.
+reading of the finished block against other clock ratios added S5 to S7.
+The tile's pipeline change of release 1.1 was read against the
+specification and the change alone, and added P1 to P3. That reading worked
+the new largest-exponent rule, the alignment, the held carry-save bits and
+the pipes through cases and proofs of its own, and showed no fault of
+function. The last column names the test or run that covers each finding
+and its result at the commit that this table belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +178,40 @@ at the commit that this table belongs to.
      - Found by reasoning on the crossing. No bench case drives a capture
        into a reload, so it is covered only by the crossing argument in the
        specification (Clocks and crossings).
+   * - P1
+     - After the tile's pipeline change, the specification's size table
+       gives 2,721 flops a tile against about 2,007 in the new RTL, and the
+       physical plan still derives the frozen outline from 52%
+       utilization, which no longer holds.
+     - low
+     - The specification (Size, Physical plan) gives the new counts and
+       says that the frozen core now holds the rows at 44%. The floorplan
+       keeps the frozen core side and fails if the cells need more.
+     - Synthesis of the new RTL: 11,568 cells, 2,008 flops, 1,605 um2;
+       ``make check-floorplan`` on the placed tile: core 62.910 um square
+       as frozen, 44.5% of the rows. Passed.
+   * - P2
+     - A comment in the alignment said both candidate shift distances are
+       formed while the accumulator is read, but the distances from the
+       accumulator's exponent need the read. The new E4 path runs from the
+       read mux through a compare, a subtract, the drop test and the first
+       alignment level, so its timing had to be shown.
+     - low
+     - The comment says which distances wait for the read.
+     - Timing of the routed tile at SS with its extracted wires (run
+       record "Tile pipeline and clock gates for power"): the worst setup
+       slack into the E4 registers is +113.8 ps, from the read slot, and
+       the tile's worst path stays in the split stage at +80 ps. Passed.
+   * - P3
+     - Verilator's lint with all warnings reports the constant row of the
+       carry-save tree as unused, because it is rebuilt after the E5
+       registers.
+     - low
+     - The constant row is added after E5 only, and the tree's first three
+       levels carry the twelve terms and the accumulator alone. The bits
+       that the E5 registers leave out, proved zero, stay unread, and the
+       lint reports them as unused. The tile's RTL is not linted in CI,
+       and release 1.0's RTL had such warnings too (an unused carry bit
+       and ``scan_in``).
+     - Tile bench, 100,000 cycles, 27,874 results: passed; the netlist of
+       the corrected RTL is identical to that of the reviewed one.

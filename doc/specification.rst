@@ -249,6 +249,12 @@ gates make its average cell larger than the estimate assumed, so the block
 has about 222,000 synthesized cells rather than 364,000. The run record
 "First synthesis and the tile count" has the counts by unit.
 
+Release 1.1 changed the tile's pipeline for power (section "Pipeline") and
+removed 713 of its flops. The tile now synthesizes to 11,568 cells, 2,008
+flops and 1,605 um2, and the block to 199,630 cells with the top's 14,542. TILE_ROWS stays 4,
+because the tile count was set by the first synthesis and the throughput
+target with it.
+
 Pipeline
 --------
 
@@ -262,30 +268,40 @@ edge   level  content
 E0     top    word written into the A or B input buffer
 E1     tile   tile input registers, from the buffers' heads
 E2     tile   split, special-value classes
-E3     tile   products and exponent sums
-E4     tile   accumulator read, E_max
-E5     tile   shift distances, first alignment level
-E6     tile   aligned terms
-E7     tile   carry-save sum
-E8     tile   carry-propagate sum and leading-zero count
-E9     tile   normalized and rounded value written to the accumulator
-E8     top    drain command register (for a slot whose last step is at E9)
+E3     tile   products, exponent sums and the largest product exponent
+E4     tile   accumulator read, E_max, shift distances, first alignment level
+E5     tile   aligned terms, reduced to five carry-save rows
+E6     tile   carry-save sum
+E7     tile   carry-propagate sum and leading-zero count
+E8     tile   normalized and rounded value written to the accumulator
+E8     top    drain command register (for a slot whose last step is written at E8)
 E9     tile   drain command at the tile pin
 E10    tile   drain read, rounded to FP32, tile output register
 E11    top    result buffer; ``res_data`` and ``res_valid`` when it was empty
 =====  =====  =====================================================
 
-The accumulator is read in the cycle that ends at E4 and written at E9. The
+The accumulator is read in the cycle that ends at E4 and written at E8. The
 same slot is next read eight cycles later, so no bypass is needed. The drain
-command reaches the tile pin at the same edge at which the slot's last
-write happens, and the drain read in the following cycle sees the written
-value.
+command reaches the tile pin one edge after the slot's last write, and the
+drain read in the following cycle sees the written value.
+
+The largest exponent of a step is found from the products alone while they
+are formed, so that only the comparison with the accumulator's exponent is
+left for the cycle of the accumulator read. A low part is non-zero only for
+a normal operand, and its exponent lies at least 7 below that of the
+operand's high part, so the largest of the twelve product exponents is
+always that of one of the four hi x hi products.
+
+The carry-save tree is registered after its third level (E5), where it has
+five rows, four of them about 41 bits wide, instead of holding the thirteen
+aligned terms at 38 bits. The drain schedule of the top is unchanged, so
+the block's ports see the same results in the same cycles as before.
 
 ==============================================  =======  ==========
 latency                                          bound    design
 ==============================================  =======  ==========
-accumulator read to write-back                   8        5
-tile input to accumulator update                 10       8
+accumulator read to write-back                   8        4
+tile input to accumulator update                 10       7
 last word accepted to its result at the port     16       11
 ==============================================  =======  ==========
 
@@ -301,7 +317,7 @@ Each input port has a two-entry buffer. ``a_ready``, ``b_ready`` and
 The sequencer issues a beat when both buffers hold a word. A beat that
 starts a slot (step 0) is issued only when the drain command for that
 slot's previous result has already been registered. The drain read then
-comes before the new write at E9.
+comes before the new write at E8.
 
 The result drain holds one credit for each free entry of the result
 buffer. It issues the drain command of the next slot in order once that
@@ -432,7 +448,9 @@ utilization after the scan swap. The swap to SDFH adds 198 um2 to the
 margin on each side for the pins and the power ring makes the tile
 67.23 um square. All of the tile's pins lie on its south edge on M5, with
 ``core_clk`` at the middle. The tile routes on M2 to M6 and has M1 and M2
-rails and M5 and M6 straps, with its power pins on M6.
+rails and M5 and M6 straps, with its power pins on M6. The core keeps its
+frozen side when the netlist shrinks, so after the pipeline change of
+release 1.1 its rows are 44% full after the scan swap.
 
 The top places the sixteen tiles in a 4 x 4 array with the spine between
 rows 1 and 2, and mirrors rows 2 and 3 so that every tile's pin edge faces

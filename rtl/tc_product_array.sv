@@ -26,6 +26,7 @@ module tc_product_array (
   output logic [3:0]        pair_sign,
   output logic [11:0]       product_nonzero,
   output logic [11:0][9:0]  product_exponent,
+  output logic [9:0]        product_max,
   output logic              special_nan,
   output logic              special_positive,
   output logic              special_negative
@@ -71,6 +72,17 @@ module tc_product_array (
                               : 10'd0;
   end
 
+  // Largest product exponent
+  // A low part is non-zero only for a normal operand, and its exponent lies at least 7 below that of
+  // the high part, so the largest exponent of the twelve is always that of a hi x hi product.
+  logic [9:0] pair_max_low;
+  logic [9:0] pair_max_high;
+  logic [9:0] max_next;
+
+  assign pair_max_low = (exponent_next[0] >= exponent_next[3]) ? exponent_next[0] : exponent_next[3];
+  assign pair_max_high = (exponent_next[6] >= exponent_next[9]) ? exponent_next[6] : exponent_next[9];
+  assign max_next = (pair_max_low >= pair_max_high) ? pair_max_low : pair_max_high;
+
   // Special-value rules on the operands
   logic [3:0] pair_infinite;
   logic [3:0] pair_infinite_zero;
@@ -90,6 +102,7 @@ module tc_product_array (
     pair_sign <= a_sign ^ b_sign;
     product_nonzero <= factors_nonzero;
     product_exponent <= exponent_next;
+    product_max <= max_next;
     special_nan <= operand_nan || pair_infinite_zero != 4'd0;
     special_positive <= infinite_positive;
     special_negative <= infinite_negative;

@@ -52,20 +52,18 @@ module tc_sum_round (
   endfunction
 
   // Rows of the sum
-  // Each term enters as its ones' complement with bit 38 set to the inverted sign. The last row
-  // adds -13 x 2^38, which restores the sign extension, and the count of negative terms,
-  // which completes their two's complement.
-  logic [13:0][42:0] row;
+  // Each term enters as its ones' complement with bit 38 set to the inverted sign. A constant row,
+  // added after the E5 registers, restores the sign extension and completes the two's complements.
+  logic [12:0][42:0] row;
 
   for (genvar p = 0; p < 12; p++) begin : product_row
     assign row[p] = {4'd0, !pair_term_sign[p / 3], product_term[p]};
   end
 
   assign row[12] = {4'd0, !acc_term_sign, acc_term_sign, acc_term};
-  assign row[13] = {5'b10011, 34'd0, negative_count};
 
-  // Carry-save tree, 14 rows to 10
-  logic [9:0][42:0] level_1;
+  // Carry-save tree, 13 rows to 9
+  logic [8:0][42:0] level_1;
 
   for (genvar i = 0; i < 4; i++) begin : tree_1
     assign level_1[2*i]     = row[3*i] ^ row[3*i + 1] ^ row[3*i + 2];
@@ -73,37 +71,62 @@ module tc_sum_round (
   end
 
   assign level_1[8] = row[12];
-  assign level_1[9] = row[13];
 
-  // 10 rows to 7
-  logic [6:0][42:0] level_2;
+  // 9 rows to 6
+  logic [5:0][42:0] level_2;
 
   for (genvar i = 0; i < 3; i++) begin : tree_2
     assign level_2[2*i]     = level_1[3*i] ^ level_1[3*i + 1] ^ level_1[3*i + 2];
     assign level_2[2*i + 1] = carry_of(level_1[3*i], level_1[3*i + 1], level_1[3*i + 2]);
   end
 
-  assign level_2[6] = level_1[9];
-
-  // 7 rows to 5
-  logic [4:0][42:0] level_3;
+  // 6 rows to 4
+  logic [3:0][42:0] level_3;
 
   for (genvar i = 0; i < 2; i++) begin : tree_3
     assign level_3[2*i]     = level_2[3*i] ^ level_2[3*i + 1] ^ level_2[3*i + 2];
     assign level_3[2*i + 1] = carry_of(level_2[3*i], level_2[3*i + 1], level_2[3*i + 2]);
   end
 
-  assign level_3[4] = level_2[6];
+  // Stage E5 registers
+  // The tree is cut where its rows are fewest for its depth. Only the bits that can be non-zero are
+  // held, and the count of negative terms for the constant row.
+  logic [39:0]        rows_e5_0;
+  logic [40:1]        rows_e5_1;
+  logic [40:0]        rows_e5_2;
+  logic [40:2]        rows_e5_3;
+  logic [3:0]         negative_count_e5;
+  logic [9:0]         max_exponent_e5;
+
+  always_ff @(posedge clk) begin
+    rows_e5_0 <= level_3[0][39:0];
+    rows_e5_1 <= level_3[1][40:1];
+    rows_e5_2 <= level_3[2][40:0];
+    rows_e5_3 <= level_3[3][40:2];
+    negative_count_e5 <= negative_count;
+    max_exponent_e5 <= max_exponent;
+  end
 
   // 5 rows to 4, to 3, to 2
+  logic [4:0][42:0] held;
   logic [3:0][42:0] level_4;
   logic [2:0][42:0] level_5;
   logic [1:0][42:0] level_6;
 
-  assign level_4[0] = level_3[0] ^ level_3[1] ^ level_3[2];
-  assign level_4[1] = carry_of(level_3[0], level_3[1], level_3[2]);
-  assign level_4[2] = level_3[3];
-  assign level_4[3] = level_3[4];
+  assign held[0] = {3'd0, rows_e5_0};
+  assign held[1] = {2'd0, rows_e5_1, 1'b0};
+  assign held[2] = {2'd0, rows_e5_2};
+  assign held[3] = {2'd0, rows_e5_3, 2'b00};
+
+  // Add the constant row
+  // It adds -13 x 2^38, which restores the terms' sign extension, and the count of negative terms,
+  // which completes their two's complement.
+  assign held[4] = {5'b10011, 34'd0, negative_count_e5};
+
+  assign level_4[0] = held[0] ^ held[1] ^ held[2];
+  assign level_4[1] = carry_of(held[0], held[1], held[2]);
+  assign level_4[2] = held[3];
+  assign level_4[3] = held[4];
 
   assign level_5[0] = level_4[0] ^ level_4[1] ^ level_4[2];
   assign level_5[1] = carry_of(level_4[0], level_4[1], level_4[2]);
@@ -112,17 +135,17 @@ module tc_sum_round (
   assign level_6[0] = level_5[0] ^ level_5[1] ^ level_5[2];
   assign level_6[1] = carry_of(level_5[0], level_5[1], level_5[2]);
 
-  // Stage E7 registers
+  // Stage E6 registers
   // The exponent before normalization is held biased, as E_max - 251 on the scale of the
   // product exponents.
-  logic [42:0]        partial_sum_e7;
-  logic [42:1]        partial_carry_e7;
-  logic signed [10:0] exponent_base_e7;
+  logic [42:0]        partial_sum_e6;
+  logic [42:1]        partial_carry_e6;
+  logic signed [10:0] exponent_base_e6;
 
   always_ff @(posedge clk) begin
-    partial_sum_e7 <= level_6[0];
-    partial_carry_e7 <= level_6[1][42:1];
-    exponent_base_e7 <= $signed({1'b0, max_exponent}) - 11'sd251;
+    partial_sum_e6 <= level_6[0];
+    partial_carry_e6 <= level_6[1][42:1];
+    exponent_base_e6 <= $signed({1'b0, max_exponent_e5}) - 11'sd251;
   end
 
   // Carry-propagate sum and its magnitude
@@ -132,9 +155,9 @@ module tc_sum_round (
   logic        negative;
   logic [41:0] magnitude;
 
-  assign total = partial_sum_e7 + {partial_carry_e7, 1'b0};
-  assign total_less_one = ~(partial_sum_e7[41:0] ^ {partial_carry_e7[41:1], 1'b0})
-                          + {partial_sum_e7[40:0] | {partial_carry_e7[40:1], 1'b0}, 1'b0};
+  assign total = partial_sum_e6 + {partial_carry_e6, 1'b0};
+  assign total_less_one = ~(partial_sum_e6[41:0] ^ {partial_carry_e6[41:1], 1'b0})
+                          + {partial_sum_e6[40:0] | {partial_carry_e6[40:1], 1'b0}, 1'b0};
   assign negative = total[42];
   assign magnitude = negative ? ~total_less_one : total[41:0];
 
@@ -147,19 +170,19 @@ module tc_sum_round (
   assign {positive_zero, positive_zeros} = leading_zeros_42(total[41:0]);
   assign {negative_zero, negative_zeros} = leading_zeros_42(~total_less_one);
 
-  // Stage E8 registers
-  logic [41:0]        magnitude_e8;
-  logic               negative_e8;
-  logic               zero_e8;
-  logic [5:0]         leading_zeros_e8;
-  logic signed [10:0] exponent_base_e8;
+  // Stage E7 registers
+  logic [41:0]        magnitude_e7;
+  logic               negative_e7;
+  logic               zero_e7;
+  logic [5:0]         leading_zeros_e7;
+  logic signed [10:0] exponent_base_e7;
 
   always_ff @(posedge clk) begin
-    magnitude_e8 <= magnitude;
-    negative_e8 <= negative;
-    zero_e8 <= negative ? negative_zero : positive_zero;
-    leading_zeros_e8 <= negative ? negative_zeros : positive_zeros;
-    exponent_base_e8 <= exponent_base_e7;
+    magnitude_e7 <= magnitude;
+    negative_e7 <= negative;
+    zero_e7 <= negative ? negative_zero : positive_zero;
+    leading_zeros_e7 <= negative ? negative_zeros : positive_zeros;
+    exponent_base_e7 <= exponent_base_e6;
   end
 
   // Normalize and round to 32 significant bits
@@ -170,7 +193,7 @@ module tc_sum_round (
   logic        carry;
   logic [30:0] rounded;
 
-  assign normalized = 41'(magnitude_e8 << leading_zeros_e8);
+  assign normalized = 41'(magnitude_e7 << leading_zeros_e7);
   assign round_up = normalized[9] && (normalized[10] || normalized[8:0] != 9'd0);
   assign carry = round_up && normalized[40:10] == 31'h7FFF_FFFF;
   assign rounded = normalized[40:10] + {30'd0, round_up};
@@ -182,8 +205,8 @@ module tc_sum_round (
   logic               overflow;
   logic               underflow;
 
-  assign exponent_down = exponent_base_e8 - $signed({5'd0, leading_zeros_e8});
-  assign exponent_up = exponent_base_e8 + 11'sd1 - $signed({5'd0, leading_zeros_e8});
+  assign exponent_down = exponent_base_e7 - $signed({5'd0, leading_zeros_e7});
+  assign exponent_up = exponent_base_e7 + 11'sd1 - $signed({5'd0, leading_zeros_e7});
   assign exponent = carry ? exponent_up[7:0] : exponent_down[7:0];
   assign overflow = carry ? exponent_up > 11'sd254 : exponent_down > 11'sd254;
   assign underflow = carry ? exponent_up < 11'sd0 : exponent_down < 11'sd0;
@@ -196,19 +219,19 @@ module tc_sum_round (
   logic [7:0] result_exponent;
   logic       flushed;
 
-  assign flushed = zero_e8 || underflow;
+  assign flushed = zero_e7 || underflow;
 
   always_comb begin
     if (special_class != ClassFinite) begin
       result_class = special_class;
-    end else if (overflow && !zero_e8) begin
-      result_class = negative_e8 ? ClassNegative : ClassPositive;
+    end else if (overflow && !zero_e7) begin
+      result_class = negative_e7 ? ClassNegative : ClassPositive;
     end else begin
       result_class = ClassFinite;
     end
   end
 
-  assign result_sign = (special_class != ClassFinite) ? special_class == ClassNegative : negative_e8;
+  assign result_sign = (special_class != ClassFinite) ? special_class == ClassNegative : negative_e7;
   assign result_exponent = flushed ? 8'h00 : exponent;
   assign result = {result_class, result_sign, result_exponent, rounded};
 

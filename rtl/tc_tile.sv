@@ -54,20 +54,20 @@ module tc_tile (
   end
 
   // Beat control through the pipeline
-  logic [8:2]      valid_pipe;
-  logic [8:2][2:0] slot_pipe;
+  logic [7:2]      valid_pipe;
+  logic [7:2][2:0] slot_pipe;
   logic [3:2]      first_pipe;
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[7:2], valid_e1};
+      valid_pipe <= {valid_pipe[6:2], valid_e1};
     end
   end
 
   always_ff @(posedge core_clk) begin
-    slot_pipe <= {slot_pipe[7:2], slot_e1};
+    slot_pipe <= {slot_pipe[6:2], slot_e1};
     first_pipe <= {first_pipe[2], first_e1};
   end
 
@@ -130,6 +130,7 @@ module tc_tile (
   logic [3:0]        pair_sign;
   logic [11:0]       product_nonzero;
   logic [11:0][9:0]  product_exponent;
+  logic [9:0]        product_max;
   logic              special_nan;
   logic              special_positive;
   logic              special_negative;
@@ -160,6 +161,7 @@ module tc_tile (
     .pair_sign        (pair_sign),
     .product_nonzero  (product_nonzero),
     .product_exponent (product_exponent),
+    .product_max      (product_max),
     .special_nan      (special_nan),
     .special_positive (special_positive),
     .special_negative (special_negative)
@@ -176,8 +178,8 @@ module tc_tile (
   tc_acc_file u_acc_file (
     .clk          (core_clk),
     .test_enable  (scan_en),
-    .write_enable (valid_pipe[8]),
-    .write_slot   (slot_pipe[8]),
+    .write_enable (valid_pipe[7]),
+    .write_slot   (slot_pipe[7]),
     .write_value  (acc_write),
     .read_slot    (slot_pipe[3]),
     .read_value   (acc_read),
@@ -210,13 +212,13 @@ module tc_tile (
     end
   end
 
-  logic [8:4][1:0] class_pipe;
+  logic [7:4][1:0] class_pipe;
 
   always_ff @(posedge core_clk) begin
-    class_pipe <= {class_pipe[7:4], class_next};
+    class_pipe <= {class_pipe[6:4], class_next};
   end
 
-  // Alignment, stages E4 to E6
+  // Alignment, stage E4
   logic [11:0][37:0] product_term;
   logic [36:0]       acc_term;
   logic [3:0]        pair_term_sign;
@@ -230,6 +232,7 @@ module tc_tile (
     .pair_sign        (pair_sign),
     .product_nonzero  (product_nonzero),
     .product_exponent (product_exponent),
+    .product_max      (product_max),
     .accumulate       (accumulate),
     .acc_sign         (acc_sign),
     .acc_exponent     (acc_exponent),
@@ -242,7 +245,7 @@ module tc_tile (
     .max_exponent     (max_exponent)
   );
 
-  // Sum and round, stages E7 to E9
+  // Sum and round, stages E5 to E7
   tc_sum_round u_sum_round (
     .clk            (core_clk),
     .product_term   (product_term),
@@ -251,7 +254,7 @@ module tc_tile (
     .acc_term_sign  (acc_term_sign),
     .negative_count (negative_count),
     .max_exponent   (max_exponent),
-    .special_class  (class_pipe[8]),
+    .special_class  (class_pipe[7]),
     .result         (acc_write)
   );
 
@@ -278,7 +281,7 @@ module tc_tile (
   always_ff @(posedge core_clk) begin
     if (reset_n && checks_armed) begin
       for (int s = 0; s < 8; s++) begin
-        if (valid_pipe[8] && slot_pipe[8] == 3'(s)) begin
+        if (valid_pipe[7] && slot_pipe[7] == 3'(s)) begin
           assert (input_pending[s] && input_age[s] < 4'd10)
             else $error("slot %0d: accumulator update more than 10 cycles after the tile input", s);
           assert (!read_pending[s] || read_age[s] < 4'd8)

@@ -4,6 +4,9 @@ module tc_tile_tb;
 
   import tc_model_pkg::*;
 
+  // Edges from a beat at the pins to its accumulator write
+  localparam int WriteLatency = 7;
+
   // Run length and checks
   int unsigned seed = 1;
   int          random_cycles = 300000;
@@ -365,7 +368,7 @@ module tc_tile_tb;
       write_t write;
       beat = plan[chosen].pop_front();
       model_next[chosen] = tc_step(model_next[chosen], beat.a, beat.b, beat.first);
-      write.edge_number = x + 8;
+      write.edge_number = x + WriteLatency;
       write.slot = chosen;
       write.value = model_next[chosen];
       pending.push_back(write);
@@ -373,7 +376,7 @@ module tc_tile_tb;
       beat_number++;
       if (plan[chosen].size() == 0 || plan[chosen][0].first) begin
         drain_owed[chosen] = 1'b1;
-        drain_ready[chosen] = x + 8 + (in_order ? 0 : below(3));
+        drain_ready[chosen] = x + WriteLatency + (in_order ? 0 : below(3));
       end
       op_valid = 1'b1;
       op_slot = 3'(chosen);
