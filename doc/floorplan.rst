@@ -27,7 +27,10 @@ Dimensions
 
 The tile's side comes from the tile's own floorplan, which sizes a square
 core to 52% utilization after the scan swap and adds a 2.16 um margin. That
-gave 67.23 um. Everything else is derived from it by the floorplan script,
+gave 67.23 um, and the side has been frozen since the RTL freeze: the
+setting ``frozen_core_side`` holds the core at 62.91 um whatever the
+netlist's area, and the floorplan fails if the cells would need more.
+Everything else is derived from it by the floorplan script,
 which reads the tile's abstract, so a new tile size moves the array without
 a change of settings.
 

@@ -28,6 +28,19 @@ while {$step_x % $row_height} {
   incr step_x $site_width
 }
 set core_side [expr {int(ceil(sqrt($needed) * [dbu] / $step_x)) * $step_x}]
+
+# Keep the core frozen with the outline
+# A smaller netlist then leaves the rows less full rather than shrink the outline.
+if {[info exists frozen_core_side]} {
+  set frozen [expr {round($frozen_core_side * [dbu])}]
+  if {$frozen % $step_x} {
+    fail "frozen core side $frozen_core_side um is off the grid of whole rows and sites"
+  }
+  if {$frozen < $core_side} {
+    fail [format "the cells need a core of %.3f um, more than the frozen %.3f um" [expr {$core_side / double([dbu])}] $frozen_core_side]
+  }
+  set core_side $frozen
+}
 set margin [expr {int(ceil($core_margin * [dbu] / $step_x)) * $step_x}]
 set die_side [expr {$core_side + 2 * $margin}]
 set um [expr {1.0 / [dbu]}]

@@ -73,7 +73,16 @@ foreach row [$block getRows] {
   set rows [expr {$rows + double([$box dx]) * [$box dy]}]
 }
 set used [expr {$rows > 0 ? $logic / $rows : 1.0}]
-if {[info exists utilization]} {
+if {[info exists frozen_core_side]} {
+  set frozen_core [$block getCoreArea]
+  set frozen_dbu [expr {round($frozen_core_side / [um 1])}]
+  verdict [expr {[$frozen_core dx] == $frozen_dbu && [$frozen_core dy] == $frozen_dbu}] \
+    [format "core %.3f by %.3f um, frozen at %.3f um square" [um [$frozen_core dx]] [um [$frozen_core dy]] \
+      $frozen_core_side]
+  verdict [expr {$used <= $utilization + $utilization_growth}] \
+    [format "utilization %.1f%% in the frozen core, at most %.0f%%" \
+      [expr {100 * $used}] [expr {100 * ($utilization + $utilization_growth)}]]
+} elseif {[info exists utilization]} {
   verdict [expr {$used >= $utilization - 0.01 && $used <= $utilization + $utilization_growth}] \
     [format "utilization %.1f%%, sized at %.0f%% with up to %.0f points of growth" \
       [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_growth}]]

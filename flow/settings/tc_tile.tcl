@@ -2,6 +2,7 @@
 
 # Floorplan
 set utilization      0.52
+set frozen_core_side 62.910
 set utilization_growth 0.08
 set outline          square
 set core_margin      2.16
