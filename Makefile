@@ -22,6 +22,7 @@ tc_tile_UNITS      := tc_split tc_product_array tc_align tc_sum_round tc_acc_fil
 tc_tile_CLOCKS     := core_clk
 tc_tile_MUTANT     := res_data[0] res_data[1]
 tc_tile_PICTURE    := flow/picture.tcl
+tc_tile_LAYOUT_EXTRA := flow/tile/clock_gates.tcl
 tc_tile_FLOORPLAN_BAD := tests/cases/floorplan_bad
 tc_tile_ENDPOINTS_BAD := tests/cases/endpoints_tile_bad
 

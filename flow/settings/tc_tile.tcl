@@ -65,9 +65,15 @@ set report_paths     20
 set cts_wire_layer   M5
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
 set cts_buffers      {BUFx12f_ASAP7_75t_L}
-set cts_max_skew     30
 set clock_gate_cells ICG*
 set clock_gate_output GCLK
+
+# Clock tree balance
+# The top balances its own registers against the tile's earliest and latest clock paths, so the tile's
+# registers are kept within 10 ps of one another, the gated ones included.
+set cts_max_skew     10
+set clock_tree_script flow/tile/clock_gates.tcl
+set clock_gate_size  ICGx3_ASAP7_75t_L
 
 # Clock slew
 # The limit holds at SS, so that the clock pins stay well inside sign-off's 60 ps at TT.
