@@ -15,6 +15,11 @@ synth = "build/siegenite_tc/synth/netlist.v"
 def = "build/siegenite_tc/final.def"
 gds = "build/siegenite_tc/final.gds"
 
+# Power at the workload, typical corner, tiles included, for release 1.1
+[[goal]]
+figure = "power_mw"
+max = 144
+
 [[macro]]
 name = "tc_tile"
 lef = "build/tile_views/tc_tile.lef"

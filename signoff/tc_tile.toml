@@ -55,3 +55,8 @@ input_ns = [0.0, 0.777]
 output_ns = [0.0, 0.777]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Power at the workload, typical corner, for release 1.1
+[[goal]]
+figure = "power_mw"
+max = 7.4
