@@ -108,7 +108,7 @@ E5                      387  0.646     0.415    0.231
 E6                      518  0.899     0.539    0.359
 E7                      102  0.177     0.108    0.069
 E8                       66  0.111     0.070    0.040
-E9 (accumulator)        336  0.103     0.030    0.073
+accumulator             336  0.103     0.030    0.073
 drain and reset          37  0.014     0.009    0.004
 all                    2721  4.127     2.512    1.608
 ================  =========  =====  ========  =======

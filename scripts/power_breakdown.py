@@ -45,14 +45,15 @@ def step_prefix(name):
 
 
 # Stage of a tile register
-# A register named x_eN belongs to stage EN. The unsuffixed registers of a unit are that unit's
-# last register block: the split E2, the products E3 and the alignment E6. The accumulator file
-# takes the result of E9. A pipe's bit index gives its stage through the pipe's packed
-# declaration, such as slot_pipe[8:2][2:0].
+# A register named x_eN or x_eN_K belongs to stage EN. The unsuffixed registers of a unit are that
+# unit's last register block: the split E2, the products E3 and, in release 1.0, the alignment E6.
+# The accumulator entries are counted apart, since the stage of their write differs between
+# releases. A pipe's bit index gives its stage through the pipe's packed declaration, such as
+# slot_pipe[8:2][2:0].
 def tile_stage(name):
     base = CELL_SUFFIX.sub("", name)
     leaf = base.split("/")[-1]
-    stage = re.search(r"_e(\d+)(\[\d+\])?$", leaf)
+    stage = re.search(r"_e(\d+)(_\d+)?(\[\d+\])?$", leaf)
     if stage:
         return "E%s" % stage.group(1)
     packed = {"slot_pipe": (2, 3), "class_pipe": (4, 2)}
@@ -67,7 +68,7 @@ def tile_stage(name):
         (r"^split\[\d+\]\.u_split_[ab]/", "E2"),
         (r"^u_products/", "E3"),
         (r"^u_align/", "E6"),
-        (r"^u_acc_file/slot\[\d+\]\.stored", "E9 (accumulator)"),
+        (r"^u_acc_file/slot\[\d+\]\.stored", "accumulator"),
         (r"^u_acc_file/result", "drain output"),
         (r"^drain_(valid|slot)_q", "drain inputs"),
         (r"^reset_n$", "reset input"),
@@ -79,7 +80,7 @@ def tile_stage(name):
 
 
 STAGE_ORDER = ["E%d" % number for number in range(1, 10)] + [
-    "E9 (accumulator)", "drain inputs", "drain output", "reset input", "no stage"]
+    "accumulator", "drain inputs", "drain output", "reset input", "no stage"]
 
 
 def stage_span(stages):
