@@ -14,3 +14,5 @@ tc_tile_signoff_3,2026-12-20,tc_tile,sign-off of tc_tile_power_1,11568,2008,1604
 siegenite_tc_clock_2,2026-12-20,siegenite_tc,GDS,not recorded,6520,not recorded,295.49x355.05,16.0,not recorded,107.3,0.0,6.5,not recorded,not recorded,0,siegenite_tc_clock_2.rst
 tc_tile_power_2,2026-12-20,tc_tile,GDS,11568,2008,1604.6,67.23,44.2,1868.2,80.1,0.0,8.7,0.1154,0,0,tc_tile_power_1.rst
 siegenite_tc_clock_3,2026-12-20,siegenite_tc,GDS,14542,6520,2537.3,295.49x355.05,16.0,6101.3,114.7,0.0,6.5,0.1093,5,0,siegenite_tc_clock_2.rst
+tc_tile_signoff_4,2026-12-20,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,tc_tile_power_1.rst
+siegenite_tc_signoff_5,2026-12-20,siegenite_tc,sign-off of siegenite_tc_clock_3,14542,6520,2537.3,295.49x355.05,16.0,6101.4,106.8,0.0,6.1,0.1093,5,0,siegenite_tc_signoff_5.rst
