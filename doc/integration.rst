@@ -129,14 +129,14 @@ Clocks
 and the port budgets below count from their mean arrival. The insertion
 delays are those of the project's clock report on the routed layout, flat,
 with the derates taken off, over the top's registers and the tiles' pin
-registers (run siegenite_tc_clock_1, and tc_tile_route_1 for the tile):
+registers (release 1.1's layouts, siegenite_tc_clock_3 and tc_tile_power_2):
 
 ==============  ===================  ===================  =========
 clock           SS, min to max (ps)  FF, min to max (ps)  skew, SS
 ==============  ===================  ===================  =========
-``core_clk``    273.3 to 327.7       173.7 to 202.5       54.3 ps
-``fab_clk``     53.1 to 59.5         31.5 to 35.5         6.5 ps
-tile's own      125.1 to 145.3       74.1 to 85.1         20.2 ps
+``core_clk``    279.7 to 325.4       176.8 to 204.5       45.7 ps
+``fab_clk``     51.1 to 57.0         30.3 to 34.0         5.9 ps
+tile's own      118.8 to 136.0       71.0 to 80.9         17.2 ps
 ==============  ===================  ===================  =========
 
 The two clocks are asynchronous, and every crossing inside the macro is
@@ -197,15 +197,28 @@ pitch over the whole outline, which are the macro's supply pins. The 3%
 static drop per rail is shared as 1.0% in the tile and 2.0% at the top, so
 your grid must hold its own drop to the M9 pins within the core's share.
 Sign-off's static analysis, with ideal supplies on the pins, gave 0.34%
-of drop in the tile (tc_tile_signoff_2) and 1.11% at the top
-(siegenite_tc_signoff_4).
+of drop in the tile (tc_tile_signoff_4) and 1.09% at the top
+(siegenite_tc_signoff_5).
 
 At the sustained workload, the bench's ``test=workload`` on the routed
-netlist at the typical corner, sign-off's power check gives 8.41 mW for
-one tile (tc_tile_signoff_2) and 160.5 mW for the macro
-(siegenite_tc_signoff_4). The top's figure includes the sixteen tiles, each
-counted with its own run's 8.41 mW (134.6 mW in all), and the top's own
-cells take 25.9 mW. Glitch power is not counted.
+netlist at the typical corner, sign-off's power check gives these figures.
+The macro's figure includes the sixteen tiles, each counted with its own
+run's power. Glitch power is not counted.
+
+==============================  ============  ============
+power at the workload           release 1.0   release 1.1
+==============================  ============  ============
+one tile                        8.41 mW       6.81 mW
+sixteen tiles                   134.6 mW      108.9 mW
+the top's own cells             25.9 mW       26.1 mW
+macro                           160.5 mW      135.0 mW
+==============================  ============  ============
+
+Release 1.1 changed the tile's pipeline, not its function or latency at the
+ports, so budget the release 1.1 figures. Release 1.0's come from
+tc_tile_signoff_2 and siegenite_tc_signoff_4, release 1.1's from
+tc_tile_signoff_4 and siegenite_tc_signoff_5. The release record names
+each release's commit.
 
 Scan
 ----

@@ -265,6 +265,31 @@ than these: the flow reads 262 to 339 ps at SS. On the second routed top,
 before the clock gates were copied, the top failed at SS with up to 348.7
 ps.
 
+Power breakdown and estimate
+----------------------------
+
+Two diagnostics report power and judge nothing. ``make power-breakdown
+DESIGN=LEVEL`` reads a sign-off run's per-instance power of the level and
+totals it by unit, by register stage in the tile, and by repair step and
+served net for the top's buffers. It splits each register's power into
+clock and data by a second run of the timer on the same database,
+parasitics and activity, with every data pin held still. It fails on a
+table, report or netlist that it cannot read in full, or whose totals do
+not agree with the report's, and ``make power-breakdown-bad`` feeds it a
+cut table, a report without figures and a netlist that it cannot follow,
+each of which must be named in its failure. Run record "Power breakdown of
+release 1.0" has the first tables.
+
+``make power-estimate DESIGN=LEVEL POWER_STAGE=STAGE`` gives a level's
+power before sign-off, so that layouts can be compared at placement or
+after routing. It runs the workload with the level's netlist of that stage
+(the tile's in all sixteen places under the top's RTL, or the top's with the
+tiles' RTL), dumps the activity of ``u_tile_0_0`` or of the top, and has the
+timer read it onto the stage's database with estimated or extracted wires
+at the typical corner. On release 1.0's routed tile it read 8.50 mW against
+sign-off's 8.41 mW, and 26.5 mW for the top's own cells against 25.9 mW.
+It fails when the workload does not pass or no report is written.
+
 Bad cases
 ---------
 
@@ -317,6 +342,10 @@ flops hold unknown data in functional mode, nor the register values that
 AHB-Lite reads return, which the top-level testbench checks. A reset of one
 domain alone, a reset in the middle of a set and the minimum pulse widths
 are left to that testbench.
+
+The power breakdown's clock and data split and the power estimate are the
+project's own computations, not sign-off figures. Neither counts glitch
+power, and the estimate counts the top's own cells only.
 
 The SLVT count reads cell names only. It does not weigh cells by area or
 leakage.

@@ -10,12 +10,24 @@ sixteen times in the top (`siegenite_tc`).
 
 ![Routed top level](doc/images/siegenite_tc_final.png)
 
-**Release 1.0.** The figures below come from commit 7c4ebd1, whose layout
-this release carries unchanged; the release record
-([runs/release_1_0.rst](runs/release_1_0.rst)) names the release commit and
-its runs. The tile and the top each passed a whole run of the sign-off
-command (SIGNOFF PASS). The release runs from a clean checkout, `make
-signoff SIGNOFF_FLAGS=--release` at both levels, are recorded there.
+**Release 1.1** lowers the power at the sustained workload. The tile's
+pipeline finds the largest exponent while the products form and holds the
+carry-save tree at five rows, so it has 713 fewer flops, and its clock gates
+are sized so that the top's clock tree stays balanced. Function, outline,
+clocks, ports and the locked limits are those of release 1.0, whose layout
+and figures are in [runs/release_1_0.rst](runs/release_1_0.rst). The
+figures below come from the work tree's runs named in the last column; the
+release record ([runs/release_1_1.rst](runs/release_1_1.rst)) names the
+release commit and its runs from a clean checkout.
+
+| power at the workload, typical corner | release 1.0 | release 1.1 | goal |
+|---|---|---|---|
+| tile | 8.41 mW | 6.81 mW | at most 7.4 mW |
+| top's own cells | 25.9 mW | 26.1 mW | |
+| macro, the 16 tiles included | 160.5 mW | 135.0 mW | at most 144 mW |
+
+The breakdowns behind these figures are in the run records "Power
+breakdown of release 1.0" and "Tile pipeline and clock gates for power".
 
 ## Targets and results
 
@@ -26,30 +38,30 @@ sign-off command in both modes (`func` and `shift`). No item is open in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks | tc_tile_signoff_2 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_4 |
-| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +98.1 ps (tile), +91.4 ps (top), sign-off | tc_tile_signoff_2, siegenite_tc_signoff_4 |
-| hold at SS and FF | no violation, 8 ps uncertainty | +7.6 ps (tile), +6.7 ps (top), both at FF, sign-off | same |
-| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,108.8 ps at SS, hold +7.1 ps at FF | the top's final timing report, layout of siegenite_tc_clock_1 |
-| shift mode | 100 MHz | setup +5,791.0 ps (tile), +534.6 ps (top) at SS; hold as above | tc_tile_signoff_2, siegenite_tc_signoff_4 |
-| throughput | 16 x TILE_ROWS = 64 MAC per cycle | 64.00 on the RTL; 64.00 on the routed netlists of the whole array | bench run `test=workload`; netlist_run_1 (second run) |
-| L2 bus latency | exactly 2 cycles | 2 on the RTL; 2 on the routed netlists | bench run `test=latency`; netlist_run_1 (second run) |
-| accumulator read to write-back | at most 8 cycles | 5 (tile assertion) | bench, all runs |
-| tile input to accumulator update | at most 10 cycles | 8 (tile assertion) | bench, all runs |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tc_tile_signoff_4 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_5 |
+| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +90.2 ps (tile), +106.8 ps (top), sign-off | tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| hold at SS and FF | no violation, 8 ps uncertainty | +8.1 ps (tile), +6.1 ps (top), both at FF, sign-off | same |
+| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,092.3 ps at SS, hold +6.5 ps at FF | the top's final timing report, siegenite_tc_clock_3 |
+| shift mode | 100 MHz | setup +5,765.3 ps (tile), +557.5 ps (top) at SS; hold as above | tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| throughput | 16 x TILE_ROWS = 64 MAC per cycle | 64.00 on the RTL; 64.00 on the routed netlists of the whole array | bench run `test=workload`; `make checks CHECK_STAGE=final` |
+| L2 bus latency | exactly 2 cycles | 2 on the RTL; 2 on the routed netlists | bench run `test=latency`; `make checks CHECK_STAGE=final` |
+| accumulator read to write-back | at most 8 cycles | 4 (tile assertion) | bench, all runs |
+| tile input to accumulator update | at most 10 cycles | 7 (tile assertion) | bench, all runs |
 | last operand to result port | at most 16 cycles | 11 | bench run `test=latency` |
-| power at the workload | reported | 8.41 mW a tile; 160.5 mW the macro, the tiles included (typical corner) | tc_tile_signoff_2, siegenite_tc_signoff_4 |
-| cells | about 364,000 placed (plan) | 221,631 synthesized (16 x 12,943 + 14,543); 16 x 14,070 + 45,408 = 270,528 placed and routed; TILE_ROWS = 4 | runs/synth_first.rst, tc_tile_route_1, siegenite_tc_signoff_4 |
-| tile utilization | 52% at start, after the scan swap | 51.9% after the swap, 55.7% routed | tc_tile_signoff_2 |
-| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_2 |
-| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_4 |
+| power at the workload | tile at most 7.4 mW, macro at most 144 mW (release 1.1) | 6.81 mW a tile; 135.0 mW the macro, the tiles included | tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| cells | about 364,000 placed (plan) | 199,630 synthesized (16 x 11,568 + 14,542); 16 x 12,518 + 44,926 = 245,214 placed and routed; TILE_ROWS = 4 | specification (Size), tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| tile utilization | 52% at start, after the scan swap; outline then frozen | 51.9% at the freeze; 44.2% after the swap and 47.2% routed in the frozen core | tc_tile_power_2 |
+| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_4 |
+| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_5 |
 | channels | at most 10 um | 9.99 um (rows), 5.18 um (columns) | `make top-check-floorplan` |
-| global-route overflow, tile | zero, worst gcell reported | 0; worst gcell (40.2, 48.2) um, 54 of 63 tracks (86%) | tc_tile_route_1 |
-| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.43 ps setup (SS), +0.38 ps hold (FF) over 300 paths | `make check-flat-timing`, layout of siegenite_tc_clock_1 |
-| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.11% (top), with ideal supplies on the pins | tc_tile_signoff_2, siegenite_tc_signoff_4 |
+| global-route overflow, tile | zero, worst gcell reported | 0; worst gcell (24.2, 45.9) um, 56 of 63 tracks (89%) | tc_tile_power_2 |
+| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.21 ps setup (SS), +0.28 ps hold (FF) over 300 paths | `make check-flat-timing`, siegenite_tc_clock_3 |
+| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.09% (top), with ideal supplies on the pins | tc_tile_signoff_4, siegenite_tc_signoff_5 |
 | SLVT share | at most 25% per partition | 0.0% in both partitions | `make checks CHECK_STAGE=final` |
 | scan chains | 4 per tile, 8 in the top | 72 chains shifted through on the routed netlists | `make checks CHECK_STAGE=final` |
 | layers | tile M1-M6, top to M7, M8-M9 power | as set and checked | `make check-floorplan`, sign-off routing |
-| clock insertion and skew | own bound: 30% and 5% of the period | tile 125.1 to 145.3 ps, skew 20.2 ps; top 273.3 to 327.7 ps, skew 54.3 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_clock_1 |
+| clock insertion and skew | own bound: 30% and 5% of the period | tile 118.8 to 136.0 ps, skew 17.2 ps; top 279.7 to 325.4 ps, skew 45.7 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_clock_3 |
 | register interface across clock ratios | BUSY, ENABLE, STEPS at any ratio; JOBS with `fab_clk` above a quarter of `core_clk` | bench cases at `core_clk` 250 MHz and 1.25 GHz against 400 MHz pass | bench runs `test=control`, `test=core_reset` |
 
 The cell count stays well under the plan's 364,000. The plan took 22,000
@@ -60,14 +72,14 @@ cut to meet the number.
 
 What the sign-off runs and the project's checks leave out:
 
-- The DRC deck runs on a drawn sample of windows in each run. Over the
-  tile's draws with seeds 1 to 13 and 22, every one of its 49 windows has
-  been checked. Over three draws of the top (the whole run's and seeds 3
-  and 4), 383 of its 1,080 windows have been checked: 159 of 180 in the
-  spine, 91 of 208 in the channels, 38 of 116 at the margins and 95 of
-  576 over the tiles, whose own layout the tile's draws cover
-  (runs/drc_coverage_1.rst). The other 697 windows of the top have not been
-  checked.
+- The DRC deck runs on a drawn sample of windows in each run. On release
+  1.1's layouts, the tile's whole run and its draws with seeds 4, 5 and 13
+  have checked 43 of its 49 windows, and the top's whole run 216 of its
+  1,080: 123 of 180 in the spine, 44 of 208 in the channels, 16 of 116 at
+  the margins and 33 of 576 over the tiles. More draws of both levels run
+  on the same layouts; "DRC windows of release 1.1"
+  (runs/drc_coverage_2.rst) has the union that they reach, and every
+  window that it does not list as checked has not been checked.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
@@ -90,9 +102,14 @@ What the sign-off runs and the project's checks leave out:
   by holding the scan flops' SE pins at 1 rather than `scan_en`.
 - The netlist run of the whole array is zero-delay, with two of the bench's
   tests and one seed each.
-- The top keeps 5,750 hold buffers, mostly on the A, B and L2 input
+- The top keeps 5,164 hold buffers, mostly on the A, B and L2 input
   registers, because an input is timed from the mean clock arrival without
-  common path credit (runs/siegenite_tc_clock_1.rst).
+  common path credit (runs/siegenite_tc_clock_1.rst,
+  runs/siegenite_tc_clock_2.rst), and the tile keeps 691 on its operand
+  inputs. Neither was attempted in release 1.1.
+- Of the top's own power, the buffers on the A and B broadcast, the `b_data`
+  inputs and the L2 pass-through were broken down (runs/power_breakdown_1.rst)
+  but not changed in release 1.1: the macro's goal was met by the tile.
 - JOBS is exact across a core reset only while the `fab_clk` period is at
   most four `core_clk` periods; on the RTL before the CTRL handshake, the
   bench's JOBS case failed only outside that range (doc/design_review.rst,
@@ -103,7 +120,9 @@ What the sign-off runs and the project's checks leave out:
 The RTL is frozen (see the specification, section "RTL freeze"): the tile
 and die outlines above are fixed, and a later RTL change needs a reason
 from a report, a review or a failing test. The register block's CTRL
-handshake is such a change, for the design review's S5 and S6.
+handshake is such a change, for the design review's S5 and S6, and so is
+the tile's pipeline change of release 1.1, for the power report, read
+against the specification alone first (design review, P1 to P3).
 
 ## Documents
 
@@ -146,8 +165,14 @@ other runs on the machine; runs/release_1_0.rst).
 hand-off views and reads them back, runs the whole sign-off command on the
 tile and then on the top, and then the project's own checks of the routed
 layouts, the netlist run of the whole array among them. `make signoff
-SIGNOFF_FLAGS=--release` holds both runs to the release bars; its run from
-a clean checkout is in runs/release_1_0.rst.
+SIGNOFF_FLAGS=--release` holds both runs to the release bars; its runs from
+a clean checkout are in runs/release_1_1.rst for release 1.1 and
+runs/release_1_0.rst for release 1.0.
+
+`make power-breakdown DESIGN=LEVEL` totals a sign-off run's power of a
+level by unit, stage and buffer, and `make power-estimate DESIGN=LEVEL`
+estimates a placed or routed level's power at the workload before sign-off
+(doc/verification.rst, section "Power breakdown and estimate").
 
 Single stages:
 
