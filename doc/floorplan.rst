@@ -233,9 +233,15 @@ built first. The main tree then starts at the ports and counts each gate's
 clock pin with the time behind it. It is 12 levels deep and has 13,238 um
 of wire.
 
-The tiles' timing views carry the tiles' own insertion delay (111 to 130 ps
-at SS, 68 to 78 ps at FF), and the tree builder balances the tile clock
-pins against the top's flops with it. The paths between the spine's flops
+The tiles' timing views carry the tiles' own insertion delay, its earliest
+and its latest path, and the tree builder balances the tile clock pins
+against the top's flops with both. The spread between the two matters as
+much as the delay itself: when the tile's gated accumulator entries came
+14 to 18 ps after its other registers, the top's tree reached the tiles
+45 ps later and failed the clock report. The tile's clock gates are
+therefore sized to ICGx3 and its tree is balanced to 10 ps, so that all of
+its registers lie within 118.8 to 136.0 ps at SS (run record "Top clock
+tree after the tile's pipeline change"). The paths between the spine's flops
 and the tiles' pin registers are timed through the views, and meet setup
 and hold at SS and at FF.
 
@@ -249,7 +255,9 @@ were reached 60 to 100 ps later, so no trunk is laid.
 ``fab_clk`` has a tree of 5 buffers in the east end of the spine for its 81
 flops, which lie in the ``registers`` box.
 
-The figures below are at the final top, on extracted wires, with derates.
+The figures below were taken at the final top of release 1.0, on extracted
+wires, with derates. The clock reports of release 1.1 are in the
+integration notes.
 Latency and skew are over the register clock pins, and a tile's clock pin
 counts with the tile's insertion delay.
 

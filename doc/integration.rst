@@ -217,8 +217,9 @@ macro                           160.5 mW      135.0 mW
 Release 1.1 changed the tile's pipeline, not its function or latency at the
 ports, so budget the release 1.1 figures. Release 1.0's come from
 tc_tile_signoff_2 and siegenite_tc_signoff_4, release 1.1's from
-tc_tile_signoff_4 and siegenite_tc_signoff_5. The release record names
-each release's commit.
+tc_tile_signoff_4 and siegenite_tc_signoff_5. Release 1.0 is commit
+ff96101 and release 1.1 is commit 3973800, and the release records in
+``runs/`` hold their runs from a clean checkout.
 
 Scan
 ----

@@ -16,9 +16,11 @@ carry-save tree at five rows, so it has 713 fewer flops, and its clock gates
 are sized so that the top's clock tree stays balanced. Function, outline,
 clocks, ports and the locked limits are those of release 1.0, whose layout
 and figures are in [runs/release_1_0.rst](runs/release_1_0.rst). The
-figures below come from the work tree's runs named in the last column; the
-release record ([runs/release_1_1.rst](runs/release_1_1.rst)) names the
-release commit and its runs from a clean checkout.
+figures below come from the work tree's runs named in the last column.
+Release 1.1 is commit 3973800, and release 1.0 is commit ff96101; the
+release records ([runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/release_1_0.rst](runs/release_1_0.rst)) hold their runs from a clean
+checkout, and each release builds from its own commit.
 
 | power at the workload, typical corner | release 1.0 | release 1.1 | goal |
 |---|---|---|---|
@@ -73,18 +75,18 @@ cut to meet the number.
 What the sign-off runs and the project's checks leave out:
 
 - The DRC deck runs on a drawn sample of windows in each run. On release
-  1.1's layouts, the tile's whole run and its draws with seeds 4, 5 and 13
-  have checked 43 of its 49 windows, and the top's whole run 216 of its
-  1,080: 123 of 180 in the spine, 44 of 208 in the channels, 16 of 116 at
-  the margins and 33 of 576 over the tiles. More draws of both levels run
-  on the same layouts; "DRC windows of release 1.1"
-  (runs/drc_coverage_2.rst) has the union that they reach, and every
-  window that it does not list as checked has not been checked.
+  1.1's layouts every one of the tile's 49 windows has been checked, over
+  the tile's whole run and nine more draws. Two draws of the top (the whole
+  run's and seed 5) have checked 320 of its 1,080 windows: 155 of 180 in
+  the spine, 77 of 208 in the channels, 32 of 116 at the margins and 56 of
+  576 over the tiles, whose own layout the tile's draws cover. The other
+  760 windows of the top have not been checked; the map of the checked ones
+  is in runs/drc_coverage_2.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
   timing check times 300 paths at each corner flat as well, and finds them
-  at most 0.43 ps worse.
+  at most 0.28 ps worse.
 - The sign-off equivalence checks compare with `scan_en` at 0, so the scan
   outputs are not compared. The project's scan shift check shifts through
   all 72 chains of the routed netlists.
@@ -158,8 +160,8 @@ project's own scan, reset and SLVT checks on the placed netlists. It ends
 with a line `N passed, N failed`. The routed steps (GDS, hand-off views,
 the own checks on the routed netlists and flat timing) run in `make
 signoff`. The function checks of both levels run beside the layout steps,
-and CI took 16 minutes from a clean clone with an empty HOME (982 s, with
-other runs on the machine; runs/release_1_0.rst).
+and CI took 22 minutes from a clean clone with an empty home folder
+(1,321 s, beside the release run and DRC draws; runs/release_1_1.rst).
 
 `make signoff` rebuilds every level from a clean checkout, writes the
 hand-off views and reads them back, runs the whole sign-off command on the
