@@ -3,7 +3,8 @@ Release 1.0
 
 Release 1.0 is commit ff96101 ("Release 1.0: figures, integration notes and
 DRC coverage"). Every run below started from a clean clone of that commit,
-with an empty ``build/`` and ``../shared`` beside it for the lock check.
+with an empty ``build/`` and the locked limits beside the clone for the lock
+check.
 
 Sign-off from a clean checkout
 ------------------------------
