@@ -8,12 +8,11 @@ sustained workload: the tile's pipeline change and its sized clock gates
 after the tile's pipeline change"), with function, outline, clocks, ports,
 the locked limits and the testbench of release 1.0. Every run below started
 from a clean clone of that commit, with an empty ``build/`` and the locked
-limits and testbench beside the clone for the lock check. The commit after
-it adds this
-record and the DRC draws' record, the pictures of the released layouts, a
-paragraph on the tile's clock balance in the floorplan document, and the
-release commits in the README and the integration notes. It changes no
-file that a build reads.
+limits and testbench beside the clone for the lock check. The commits
+after it add this record and the DRC draws' record, the pictures of the
+released layouts, a paragraph on the tile's clock balance in the floorplan
+document, and the release commits in the README and the integration notes.
+They change no file that a build reads.
 
 Sign-off from a clean checkout
 ------------------------------
