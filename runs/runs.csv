@@ -4,10 +4,17 @@ siegenite_tc_place_1,2026-12-19,siegenite_tc,detailed placement,21182,6510,3171.
 tc_tile_place_2,2026-12-20,tc_tile,detailed placement,12943,2721,1857.2,67.23,51.9,2067.4,89.7,0.0,-7.7,0.0986,not routed,not routed,tc_tile_place_2.rst
 siegenite_tc_place_2,2026-12-20,siegenite_tc,detailed placement,14509,6511,2530.8,295.49x355.05,16.0,5785.7,85.0,0.0,-6.2,0.0931,not routed,not routed,siegenite_tc_place_2.rst
 tc_tile_route_1,2026-12-20,tc_tile,GDS,12943,2721,1857.2,67.23,51.9,2185.3,90.6,0.0,7.8,0.0984,0,0,tc_tile_route_1.rst
+tc_tile_signoff_1,2026-12-20,tc_tile,sign-off of tc_tile_route_1: PASS,12943,2721,1857.2,67.23,51.9,2185.3,98.1,0.0,7.6,0.0984,0,0,tc_tile_signoff_1.rst
 siegenite_tc_route_1,2026-12-20,siegenite_tc,GDS,14523,6511,2531.5,295.49x355.05,16.0,6780.8,91.3,0.0,6.3,0.0924,21,0,siegenite_tc_route_1.rst
+siegenite_tc_signoff_1,2026-12-20,siegenite_tc,sign-off of siegenite_tc_route_1: stopped in DRC with structure and crossings and routing failed,14523,6511,2531.5,295.49x355.05,16.0,6780.8,not recorded,not recorded,not recorded,0.0924,21,not reached,siegenite_tc_signoff_1.rst
 siegenite_tc_route_2,2026-12-20,siegenite_tc,GDS,14523,6511,2531.5,295.49x355.05,16.0,6808.7,83.9,0.0,3.3,0.0971,6,0,siegenite_tc_route_2.rst
+siegenite_tc_signoff_2,2026-12-20,siegenite_tc,sign-off of siegenite_tc_route_2: FAIL: record; drc open,14523,6511,2531.5,295.49x355.05,16.0,6808.7,79.7,0.0,4.9,0.0971,6,70 markers V4.S.1-2-3,siegenite_tc_signoff_2.rst
 siegenite_tc_route_3,2026-12-20,siegenite_tc,GDS,14523,6511,2531.5,295.49x355.05,16.0,6255.0,98.6,0.0,5.8,0.0971,6,0,siegenite_tc_route_3.rst
+siegenite_tc_signoff_3,2026-12-20,siegenite_tc,sign-off of siegenite_tc_route_3: PASS,14523,6511,2531.5,295.49x355.05,16.0,6255.0,98.3,0.0,5.9,0.0971,6,0,siegenite_tc_signoff_3.rst
+signoff_clean_1,2026-12-20,both,sign-off from a clean checkout: PASS,14523,6511,2531.5,295.49x355.05,16.0,6255.0,98.3,0.0,5.9,0.0971,6,0,signoff_clean_1.rst
 siegenite_tc_clock_1,2026-12-20,siegenite_tc,GDS,14533,6520,2534.7,295.49x355.05,16.0,6130.2,91.2,0.0,7.1,0.1035,18,0,siegenite_tc_clock_1.rst
+tc_tile_signoff_2,2026-12-20,tc_tile,sign-off of tc_tile_route_1: new bench; PASS,12943,2721,1857.2,67.23,51.9,2185.3,98.1,0.0,7.6,0.0984,0,0,tc_tile_signoff_2.rst
+siegenite_tc_signoff_4,2026-12-20,siegenite_tc,sign-off of siegenite_tc_clock_1: PASS,14533,6520,2534.7,295.49x355.05,16.0,6130.3,91.4,0.0,6.7,0.1035,18,0,siegenite_tc_signoff_4.rst
 release_1_0,2026-12-20,both,sign-off from a clean checkout,14533,6520,2534.7,295.49x355.05,16.0,6130.2,91.4,0.0,6.7,0.1035,18,0,release_1_0.rst
 tc_tile_power_1,2026-12-20,tc_tile,GDS,11568,2008,1604.6,67.23,44.2,1856.5,80.4,0.0,3.9,0.1154,0,0,tc_tile_power_1.rst
 tc_tile_signoff_3,2026-12-20,tc_tile,sign-off of tc_tile_power_1,11568,2008,1604.6,67.23,44.2,1856.6,89.7,0.0,2.9,0.1154,0,0,tc_tile_power_1.rst
@@ -16,3 +23,4 @@ tc_tile_power_2,2026-12-20,tc_tile,GDS,11568,2008,1604.6,67.23,44.2,1868.2,80.1,
 siegenite_tc_clock_3,2026-12-20,siegenite_tc,GDS,14542,6520,2537.3,295.49x355.05,16.0,6101.3,114.7,0.0,6.5,0.1093,5,0,siegenite_tc_clock_2.rst
 tc_tile_signoff_4,2026-12-20,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,tc_tile_power_1.rst
 siegenite_tc_signoff_5,2026-12-20,siegenite_tc,sign-off of siegenite_tc_clock_3,14542,6520,2537.3,295.49x355.05,16.0,6101.4,106.8,0.0,6.1,0.1093,5,0,siegenite_tc_signoff_5.rst
+release_1_1,2026-12-20,both,sign-off from a clean checkout: PASS,14542,6520,2537.3,295.49x355.05,16.0,6101.4,106.8,0.0,6.1,0.1093,5,0,release_1_1.rst
