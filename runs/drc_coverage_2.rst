@@ -105,3 +105,88 @@ map, north at the top, with ``#`` for a checked window::
    ..#....#......................
    ...#..##.........#....#.......
    #.##....####....#.##..###..#..
+
+Top, draws after the release run
+--------------------------------
+
+The top's draws went on after the release run, on the same GDS (sha256
+starting ``be2b40a45a2fbc12``). Each draw
+was ``signoff run signoff/siegenite_tc.toml --only drc --seed N -j 4 --out
+build/signoff/top_drc_sN``, four side by side on the 15 cores. Seeds were
+chosen in three rounds. In the first, six draws were started and four ran
+to their end. In the second and third, eight were started, their clips were
+counted with ``scripts/drc_windows.py`` once written, and the four that
+added the most windows to the union ran to their end while the others were
+stopped before their deck had run. Twelve draws ran to their end (seeds 6, 8, 9, 10,
+12, 17, 18, 19, 21, 22, 23 and 25), each in 4,902 to 5,608 s, and each
+passed the deck (``PASS drc 3 of 3 items``) with 195,847 to 200,165 markers
+in the 14 or 15 rules that stock blocks also break, which are not judged.
+Seeds 7 and 11 were stopped in their deck, to keep the machine at 16
+threads, and seeds 13 to 16, 20, 24, 26 and 27 once their clips were
+written; none of them is counted. The count over every draw that ran to
+its end on this GDS::
+
+   drc_windows: build/signoff/siegenite_tc: 216 windows, 216 not in an earlier run, union 216
+   drc_windows: build/signoff/top_drc_s5: 216 windows, 104 not in an earlier run, union 320
+   drc_windows: build/signoff/top_drc_s6: 216 windows, 64 not in an earlier run, union 384
+   drc_windows: build/signoff/top_drc_s8: 216 windows, 46 not in an earlier run, union 430
+   drc_windows: build/signoff/top_drc_s9: 216 windows, 52 not in an earlier run, union 482
+   drc_windows: build/signoff/top_drc_s10: 216 windows, 47 not in an earlier run, union 529
+   drc_windows: build/signoff/top_drc_s12: 216 windows, 37 not in an earlier run, union 566
+   drc_windows: build/signoff/top_drc_s17: 216 windows, 31 not in an earlier run, union 597
+   drc_windows: build/signoff/top_drc_s18: 216 windows, 31 not in an earlier run, union 628
+   drc_windows: build/signoff/top_drc_s19: 216 windows, 29 not in an earlier run, union 657
+   drc_windows: build/signoff/top_drc_s21: 216 windows, 25 not in an earlier run, union 682
+   drc_windows: build/signoff/top_drc_s22: 216 windows, 24 not in an earlier run, union 706
+   drc_windows: build/signoff/top_drc_s23: 216 windows, 26 not in an earlier run, union 732
+   drc_windows: build/signoff/top_drc_s25: 216 windows, 22 not in an earlier run, union 754
+   drc_windows: union 754 of 1080 windows
+   drc_windows: channel: 159 of 208 windows checked
+   drc_windows: margin: 93 of 116 windows checked
+   drc_windows: over a tile: 323 of 576 windows checked
+   drc_windows: spine: 179 of 180 windows checked
+
+754 of the top's 1,080 windows have now been checked: all but one of the
+spine's, 159 of the 208 in the channels, 93 of the 116 at the margins and
+323 of the 576 over the tiles. The other 326 windows of the top have not
+been checked. The draw favours the windows with the most wires, so each
+round added fewer: 46 to 64 windows a draw in the first, 29 to 37 in the
+second and 22 to 26 in the third, against 104 for seed 5. The map, north at the top, with
+``#`` for a checked window::
+
+   ######################.#######
+   #.#..####..#.#####.#......##.#
+   .#.#.#..###.##....#....##..###
+   ####...#....#........#######..
+   #####....####...#####.###.##.#
+   #...###.#.####....####.###..#.
+   .###......#####...#####..##.#.
+   ##############################
+   ######.#######..###########..#
+   .####.###.#.#.#.##.#..#..#..##
+   #.#.#.###...##.#....#...#.####
+   ##..#.###.#.#####..###########
+   ##..#.####..######.####..##.##
+   ..#.........######..###.#.#..#
+   .#.###...#...#.#...##....###..
+   ##############################
+   ##############################
+   #######################.######
+   ##############################
+   ##############################
+   ##############################
+   #.#..#..####.#.#.#..######.#.#
+   ##..##.###..#.###.....#####..#
+   ...#####..#..#...#.#..########
+   .###..######.#..##.##.##.#..##
+   .###..#.###.########.#..####..
+   .#.#..##...####.###.#....#.#.#
+   #######.##############.#####.#
+   ##############################
+   #...###.#######.#.######.#.#..
+   ##.##..#########...####..#####
+   #.#..#.#.#..#.#######.###....#
+   .#.#.####..#.....###.....##.#.
+   ..#.#####.#....##.......###..#
+   ..##########.##.##....#.##.#..
+   #######.#########.############

@@ -140,3 +140,10 @@ spine, 77 of 208 in the channels, 32 of 116 at the margins and 56 of 576
 over the tiles), and each draw passed the deck. The other 760 windows of
 the top have not been checked. Run record "DRC windows of release 1.1" has
 the draws and the map.
+
+After the release run, twelve more draws of the top on the same GDS, each of
+which passed the deck, raised the top's count to 754 of 1,080 (179 of 180
+in the spine, 159 of 208 in the channels, 93 of 116 at the margins and 323
+of 576 over the tiles). 326 windows of the top remain unchecked. Run record
+"DRC windows of release 1.1", section "Top, draws after the release run",
+has them.

@@ -15,6 +15,8 @@ signoff_clean_1,2026-12-20,both,sign-off from a clean checkout: PASS,14523,6511,
 siegenite_tc_clock_1,2026-12-20,siegenite_tc,GDS,14533,6520,2534.7,295.49x355.05,16.0,6130.2,91.2,0.0,7.1,0.1035,18,0,siegenite_tc_clock_1.rst
 tc_tile_signoff_2,2026-12-20,tc_tile,sign-off of tc_tile_route_1: new bench; PASS,12943,2721,1857.2,67.23,51.9,2185.3,98.1,0.0,7.6,0.0984,0,0,tc_tile_signoff_2.rst
 siegenite_tc_signoff_4,2026-12-20,siegenite_tc,sign-off of siegenite_tc_clock_1: PASS,14533,6520,2534.7,295.49x355.05,16.0,6130.3,91.4,0.0,6.7,0.1035,18,0,siegenite_tc_signoff_4.rst
+tc_tile_drc_1,2026-12-20,tc_tile,DRC draws on tc_tile_route_1,12943,2721,1857.2,67.23,51.9,2185.3,not timed,not timed,not timed,0.0984,0,deck passed in 14 draws; 49 of 49 windows,drc_coverage_1.rst
+siegenite_tc_drc_1,2026-12-20,siegenite_tc,DRC draws on siegenite_tc_clock_1,14533,6520,2534.7,295.49x355.05,16.0,6130.2,not timed,not timed,not timed,0.1035,18,deck passed in 3 draws; 383 of 1080 windows,drc_coverage_1.rst
 release_1_0,2026-12-20,both,sign-off from a clean checkout,14533,6520,2534.7,295.49x355.05,16.0,6130.2,91.4,0.0,6.7,0.1035,18,0,release_1_0.rst
 tc_tile_power_1,2026-12-20,tc_tile,GDS,11568,2008,1604.6,67.23,44.2,1856.5,80.4,0.0,3.9,0.1154,0,0,tc_tile_power_1.rst
 tc_tile_signoff_3,2026-12-20,tc_tile,sign-off of tc_tile_power_1,11568,2008,1604.6,67.23,44.2,1856.6,89.7,0.0,2.9,0.1154,0,0,tc_tile_power_1.rst
@@ -23,4 +25,6 @@ tc_tile_power_2,2026-12-20,tc_tile,GDS,11568,2008,1604.6,67.23,44.2,1868.2,80.1,
 siegenite_tc_clock_3,2026-12-20,siegenite_tc,GDS,14542,6520,2537.3,295.49x355.05,16.0,6101.3,114.7,0.0,6.5,0.1093,5,0,siegenite_tc_clock_2.rst
 tc_tile_signoff_4,2026-12-20,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,tc_tile_power_1.rst
 siegenite_tc_signoff_5,2026-12-20,siegenite_tc,sign-off of siegenite_tc_clock_3,14542,6520,2537.3,295.49x355.05,16.0,6101.4,106.8,0.0,6.1,0.1093,5,0,siegenite_tc_signoff_5.rst
+tc_tile_drc_2,2026-12-20,tc_tile,DRC draws on tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.2,not timed,not timed,not timed,0.1154,0,deck passed in 10 draws; 49 of 49 windows,drc_coverage_2.rst
 release_1_1,2026-12-20,both,sign-off from a clean checkout: PASS,14542,6520,2537.3,295.49x355.05,16.0,6101.4,106.8,0.0,6.1,0.1093,5,0,release_1_1.rst
+siegenite_tc_drc_2,2026-12-21,siegenite_tc,DRC draws on siegenite_tc_clock_3,14542,6520,2537.3,295.49x355.05,16.0,6101.3,not timed,not timed,not timed,0.1093,5,deck passed in 14 draws; 754 of 1080 windows,drc_coverage_2.rst

@@ -76,12 +76,13 @@ What the sign-off runs and the project's checks leave out:
 
 - The DRC deck runs on a drawn sample of windows in each run. On release
   1.1's layouts every one of the tile's 49 windows has been checked, over
-  the tile's whole run and nine more draws. Two draws of the top (the whole
-  run's and seed 5) have checked 320 of its 1,080 windows: 155 of 180 in
-  the spine, 77 of 208 in the channels, 32 of 116 at the margins and 56 of
-  576 over the tiles, whose own layout the tile's draws cover. The other
-  760 windows of the top have not been checked; the map of the checked ones
-  is in runs/drc_coverage_2.rst.
+  the tile's whole run and nine more draws. Fourteen draws of the top (the
+  whole run's, seed 5, and twelve more after the release run on the same
+  GDS) have checked 754 of its 1,080 windows: 179 of 180 in the spine, 159
+  of 208 in the channels, 93 of 116 at the margins and 323 of 576 over the
+  tiles, whose own layout the tile's draws cover. Each draw passed the
+  deck. The other 326 windows of the top have not been checked; the map of
+  the checked ones is in runs/drc_coverage_2.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
