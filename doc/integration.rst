@@ -228,13 +228,13 @@ The macro has 72 scan chains: eight of the top and four in each tile. In
 shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. ASAP7's scan
 flop has only an inverted output, so a chain can invert its data.
 
-===========  ===========  ============  ==============================
-chains       clock        flops each    content
-===========  ===========  ============  ==============================
-0 to 6       ``core_clk``  919 or 920   the top's ``core_clk`` flops
-7            ``fab_clk``   83           every ``fab_clk`` flop
-8 to 71      ``core_clk``  680 or 681   chain k of tile t is 8 + 4t + k
-===========  ===========  ============  ==============================
+===========  ============  ============  ==============================
+chains       clock         flops each    content
+===========  ============  ============  ==============================
+0 to 6       ``core_clk``   919 or 920   the top's ``core_clk`` flops
+7            ``fab_clk``    83           every ``fab_clk`` flop
+8 to 71      ``core_clk``   680 or 681   chain k of tile t is 8 + 4t + k
+===========  ============  ============  ==============================
 
 The flow's scan report (``reports/scan_chains.tsv`` of each level) lists
 each chain's length, polarity and end flops. The sign-off equivalence check

@@ -9,38 +9,38 @@ block.
 Top ports
 ---------
 
-=================  =====  ====  ========  ====  ==============================
-port               dir    bits  clock     edge  function
-=================  =====  ====  ========  ====  ==============================
-``core_clk``       in     1     -         west  core clock, 900 MHz
-``core_rst_n``     in     1     async     west  core reset, active low
-``a_data``         in     512   core_clk  west  operand A word (4 rows x 4 FP32)
-``a_valid``        in     1     core_clk  west  A word valid
-``a_ready``        out    1     core_clk  west  A word accepted when both high
-``b_data``         in     512   core_clk  north operand B word (4 columns x 4 FP32)
-``b_valid``        in     1     core_clk  north B word valid
-``b_ready``        out    1     core_clk  north B word accepted when both high
-``res_data``       out    512   core_clk  south result beat (16 FP32)
-``res_valid``      out    1     core_clk  south result beat valid
-``res_ready``      in     1     core_clk  south result beat taken when both high
-``l2_in``          in     544   core_clk  west  L2 read-return bus in
-``l2_out``         out    544   core_clk  east  L2 read-return bus out
-``fab_clk``        in     1     -         east  AHB-Lite clock HCLK, 400 MHz
-``fab_rst_n``      in     1     fab_clk   east  AHB-Lite HRESETn
-``ahb_hsel``       in     1     fab_clk   east  HSEL
-``ahb_haddr``      in     12    fab_clk   east  HADDR[11:0]
-``ahb_htrans``     in     2     fab_clk   east  HTRANS
-``ahb_hwrite``     in     1     fab_clk   east  HWRITE
-``ahb_hsize``      in     3     fab_clk   east  HSIZE
-``ahb_hwdata``     in     32    fab_clk   east  HWDATA
-``ahb_hready``     in     1     fab_clk   east  HREADY
-``ahb_hreadyout``  out    1     fab_clk   east  HREADYOUT
-``ahb_hresp``      out    1     fab_clk   east  HRESP (0 OKAY, 1 ERROR)
-``ahb_hrdata``     out    32    fab_clk   east  HRDATA
-``scan_en``        in     1     -         east  scan shift enable
-``scan_in``        in     72    -         east  scan chain inputs
-``scan_out``       out    72    -         east  scan chain outputs
-=================  =====  ====  ========  ====  ==============================
+=================  =====  ====  ========  =====  ==============================
+port               dir    bits  clock     edge   function
+=================  =====  ====  ========  =====  ==============================
+``core_clk``       in     1     -         west   core clock, 900 MHz
+``core_rst_n``     in     1     async     west   core reset, active low
+``a_data``         in     512   core_clk  west   operand A word (4 rows x 4 FP32)
+``a_valid``        in     1     core_clk  west   A word valid
+``a_ready``        out    1     core_clk  west   A word accepted when both high
+``b_data``         in     512   core_clk  north  operand B word (4 columns x 4 FP32)
+``b_valid``        in     1     core_clk  north  B word valid
+``b_ready``        out    1     core_clk  north  B word accepted when both high
+``res_data``       out    512   core_clk  south  result beat (16 FP32)
+``res_valid``      out    1     core_clk  south  result beat valid
+``res_ready``      in     1     core_clk  south  result beat taken when both high
+``l2_in``          in     544   core_clk  west   L2 read-return bus in
+``l2_out``         out    544   core_clk  east   L2 read-return bus out
+``fab_clk``        in     1     -         east   AHB-Lite clock HCLK, 400 MHz
+``fab_rst_n``      in     1     fab_clk   east   AHB-Lite HRESETn
+``ahb_hsel``       in     1     fab_clk   east   HSEL
+``ahb_haddr``      in     12    fab_clk   east   HADDR[11:0]
+``ahb_htrans``     in     2     fab_clk   east   HTRANS
+``ahb_hwrite``     in     1     fab_clk   east   HWRITE
+``ahb_hsize``      in     3     fab_clk   east   HSIZE
+``ahb_hwdata``     in     32    fab_clk   east   HWDATA
+``ahb_hready``     in     1     fab_clk   east   HREADY
+``ahb_hreadyout``  out    1     fab_clk   east   HREADYOUT
+``ahb_hresp``      out    1     fab_clk   east   HRESP (0 OKAY, 1 ERROR)
+``ahb_hrdata``     out    32    fab_clk   east   HRDATA
+``scan_en``        in     1     -         east   scan shift enable
+``scan_in``        in     72    -         east   scan chain inputs
+``scan_out``       out    72    -         east   scan chain outputs
+=================  =====  ====  ========  =====  ==============================
 
 Every output comes from a flop, except ``ahb_hrdata``, which is a
 multiplexer of flops selected by a registered address. ``a_ready``,
@@ -215,18 +215,18 @@ Writes to read-only registers complete with OKAY and have no effect.
 Registers
 ~~~~~~~~~
 
-========  ========  ======  ==========  =====================================
-offset    register  access  reset       content
-========  ========  ======  ==========  =====================================
-0x00      ID        RO      0x5443_01NN [31:16] 0x5443, [15:8] version 0x01,
-                                        [7:0] number of tiles NN (0x10)
-0x04      CTRL      RW      0x0000_0000 [0] ENABLE
-0x08      STEPS     RW      0x0000_0001 [15:0] steps per output set, 1 to 65,535
-0x0C      STATUS    RO      -           [0] BUSY, [1] CORE_IN_RESET
-0x10      JOBS      RO      0x0000_0000 [15:0] sets completed since the fab reset,
-                                        wrapping
-0x14      FLAGS     RW1C    -           [0] NAN_RESULT, [1] INF_RESULT
-========  ========  ======  ==========  =====================================
+========  ========  ======  ===========  =====================================
+offset    register  access  reset        content
+========  ========  ======  ===========  =====================================
+0x00      ID        RO      0x5443_01NN  [31:16] 0x5443, [15:8] version 0x01,
+                                         [7:0] number of tiles NN (0x10)
+0x04      CTRL      RW      0x0000_0000  [0] ENABLE
+0x08      STEPS     RW      0x0000_0001  [15:0] steps per output set, 1 to 65,535
+0x0C      STATUS    RO      -            [0] BUSY, [1] CORE_IN_RESET
+0x10      JOBS      RO      0x0000_0000  [15:0] sets completed since the fab reset,
+                                         wrapping
+0x14      FLAGS     RW1C    -            [0] NAN_RESULT, [1] INF_RESULT
+========  ========  ======  ===========  =====================================
 
 Bits not listed read 0 and ignore writes.
 

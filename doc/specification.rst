@@ -130,11 +130,11 @@ The 13 signed terms are added exactly. The sum S is a 43-bit two's
 complement integer with the value S x 2^(E_max - 36).
 
 * If S = 0, the result is +0.
-* Otherwise let n be the index of the leading one of |S|. The exponent
+* Otherwise let n be the index of the leading one of ``|S|``. The exponent
   before rounding is Er = E_max - 36 + n.
-* If n <= 31, the significand is exact: M = |S| x 2^(31-n).
-* If n > 31, |S| is rounded to 32 significant bits with
-  round-to-nearest-even: M = rne(|S| / 2^(n-31)). If M reaches 2^32, M
+* If n <= 31, the significand is exact: M = ``|S|`` x 2^(31-n).
+* If n > 31, ``|S|`` is rounded to 32 significant bits with
+  round-to-nearest-even: M = rne(``|S|`` / 2^(n-31)). If M reaches 2^32, M
   becomes 2^31 and Er rises by one.
 * If Er > 127, the result is an infinity with the sign of S.
 * If Er < -126, the result is +0.

@@ -17,8 +17,8 @@ power goal of 144 mW. ``levels`` found the tile's run PASS on the same GDS
 and RTL. The run wrote its figures to ``runs/signoff.csv``.
 
 =====================================  ==================  ==================
-figure                                 siegenite_tc_       this run
-                                       signoff_4 (1.0)
+figure                                 siegenite_tc        this run
+                                       signoff 4 (1.0)
 =====================================  ==================  ==================
 macro power at the workload (mW)       160.5               134.97
 of it the sixteen tiles (mW)           134.6               108.89
