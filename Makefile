@@ -239,6 +239,7 @@ model-check:
 
 TILE_TB_BUILD := build/tc_tile/bench
 include tests/tile/tile.mk
+include tests/regs/regs.mk
 
 tile-bench: tile-test
 

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began.
 Each finding below came with a failing case worked through the plan, and the
 plan was changed. A later reading of the plan added the cases S1 to S4, and a
-reading of the finished block against other clock ratios added S5 to S7.
+reading of the finished block against other clock ratios added S5 to S7,
+and the register block testbench written for S7 added S8.
 The tile's pipeline change of release 1.1 was read against the
 specification and the change alone, and added P1 to P3. That reading worked
 the new largest-exponent rule, the alignment, the held carry-save bits and
@@ -175,9 +176,34 @@ and its result at the commit that this table belongs to.
      - medium
      - The register loads only with a value sent to the core, and a send
        waits for the echo of the last one, which follows the capture.
-     - Found by reasoning on the crossing. No bench case drives a capture
-       into a reload, so it is covered only by the crossing argument in the
-       specification (Clocks and crossings).
+     - Register block testbench (``make regs-bench``, seed 1): ENABLE 1, 0,
+       1 with STEPS between, back to back, with reads between and with idle
+       gaps around the capture and the echo, at ``core_clk`` 1.25 GHz, 900,
+       400, 300, 250, 200 and 100 MHz, three phases each. At 400 MHz and
+       below, STEPS was written before the core's capture in 132 sequences
+       and ENABLE = 1 in 73, and an assertion on the transfer register held
+       it from the ENABLE rise to the capture: 62,997 checks passed. Two
+       faulty copies of the block, loading the register on every STEPS
+       write or on every ENABLE = 1 write, fail it (``make
+       regs-bench-bad``). A zero-delay run cannot show a metastable
+       capture, which the crossing argument in the specification (Clocks
+       and crossings) still covers.
+   * - S8
+     - ENABLE written 1, 0 and 1 in successive transfers with a STEPS write
+       between, at any clock ratio: the second 1 replaces the 0 that still
+       waits for the first echo, so the core sees no fall and no rise and
+       keeps the first STEPS value, while STEPS reads back the second. The
+       interface document (Registers, STEPS) said that a write of ENABLE
+       from 0 to 1 hands STEPS to the core.
+     - low
+     - The interface document (Registers, STEPS; Ordering at one register
+       or resource) now says that the core takes STEPS only at a rise that
+       it sees, and that a new STEPS value needs BUSY to read 0 after
+       ENABLE = 0. The design is unchanged.
+     - Register block testbench, back-to-back sequences: no second rise in
+       any of 84 runs, at every ratio, and the core kept the first STEPS
+       value in each. With idle gaps that let the echo return, the second
+       rise came in 156 of 168 runs and carried the second value. Passed.
    * - P1
      - After the tile's pipeline change, the specification's size table
        gives 2,721 flops a tile against about 2,007 in the new RTL, and the

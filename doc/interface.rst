@@ -236,6 +236,13 @@ STEPS
   applies it from the next set that starts. A set in progress keeps the
   STEPS value with which it started.
 
+  The core takes STEPS only at a rise of ENABLE that it sees. If ENABLE = 1
+  is written while the ENABLE = 0 before it still waits to be sent, the 1
+  replaces the 0, the core sees no fall and no rise, and it keeps the STEPS
+  value that it has, although STEPS reads back the new one. To change
+  STEPS, write ENABLE = 0, wait until BUSY reads 0, and then write STEPS
+  and ENABLE = 1.
+
 CTRL
   Writing ENABLE = 1 lets the ports start sets. Writing ENABLE = 0 stops
   them at the end of the last started set. Rewriting the value it already
@@ -293,12 +300,15 @@ events that meet                                 outcome
 ===============================================  ==========================
 STEPS write while ENABLE is 1                    ignored
 STEPS write, then ENABLE 0 to 1                  new STEPS applies from the
-                                                 next set that starts
+                                                 next set that starts, once
+                                                 the core has seen the 0
 ENABLE 1 to 0 in the middle of a set             the set completes; no new
                                                  set starts
 ENABLE 0 then 1 before the core sees the 0       no set is lost; STEPS is
                                                  captured at the next rising
-                                                 edge seen by the core
+                                                 edge seen by the core, and
+                                                 a STEPS write between
+                                                 waits for that edge
 FLAGS clear and a new flag event                 see FLAGS
 two FLAGS clears in successive transfers         both bits clear
 set completion and a JOBS read                   the read shows the old or

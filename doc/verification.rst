@@ -290,6 +290,40 @@ at the typical corner. On release 1.0's routed tile it read 8.50 mW against
 sign-off's 8.41 mW, and 26.5 mW for the top's own cells against 25.9 mW.
 It fails when the workload does not pass or no report is written.
 
+Unit testbenches on faulty RTL
+------------------------------
+
+Two unit testbenches run in CI beside the top-level bench, and each must
+fail on faulty copies of its unit that a sed script in ``tests/cases/``
+writes at run time.
+
+The tile testbench (``make tile-bench``) drives one tile at its pins with
+random and directed beats, drains and core resets, and compares every
+drained result with the numerics model. It also fails when ``res_data``
+changes without a drain. ``make tile-bench-bad`` runs it on two faulty
+tiles: the registered drain command held at 1, and the registered core
+reset held inactive. These are the two mutants that sign-off's mutation
+check leaves alive, because that check runs the top-level bench, and the
+spine samples a tile's result only in the cycle after its own drain
+command. At the tile's pins both are caught: with seed 1 the bench
+reports 160,893 and 5 failures beside the 83,112 results that it checks.
+
+The register block testbench (``make regs-bench``) runs ``tc_ahb_regs``
+alone with ``fab_clk`` at 400 MHz and ``core_clk`` at 1.25 GHz, 900, 400,
+300, 250, 200 and 100 MHz, each at three phases drawn from the seed. At
+each it writes ENABLE 1, 0 and 1 with a new STEPS value between, back to
+back, with reads between, with idle gaps placed around the core's capture
+and the echo, and with STEPS writes that must be ignored. It checks the
+STEPS value that the core holds after each rise it sees, the register
+read-backs, and BUSY and CORE_IN_RESET against the interface document
+(Registers). An assertion on the block's registers holds the STEPS
+transfer register from the ENABLE rise to the core's capture, because a
+zero-delay run captures the old value even where a reload lands on the
+capture edge. ``make regs-bench-bad`` runs it on 17 faulty copies of the
+block, each with the messages that it must print, among them the transfer
+register loading on every STEPS write and on every ENABLE = 1 write
+without waiting for the echo.
+
 Bad cases
 ---------
 
@@ -346,6 +380,12 @@ are left to that testbench.
 The power breakdown's clock and data split and the power estimate are the
 project's own computations, not sign-off figures. Neither counts glitch
 power, and the estimate counts the top's own cells only.
+
+The register block testbench holds the core's set and flag inputs at 0,
+so it covers no open set, JOBS or FLAGS, and no reset in the middle of a
+sequence. These are left to the top-level bench. It takes the echo to
+need at most six core cycles and three fab cycles, a figure that the
+interface document does not state.
 
 The SLVT count reads cell names only. It does not weigh cells by area or
 leakage.

@@ -33,6 +33,9 @@ run_step signoff-top-function make signoff-function DESIGN=siegenite_tc SIGNOFF_
 # Model, tile bench and the layout through placement, in order
 run_step model-check make model-check
 run_step tile-bench make tile-bench
+run_step tile-bench-bad make tile-bench-bad
+run_step regs-bench make regs-bench
+run_step regs-bench-bad make regs-bench-bad
 run_step tile-place make DESIGN=tc_tile place
 run_step tile-equiv make DESIGN=tc_tile equiv
 run_step tile-equiv-mutant make DESIGN=tc_tile equiv-mutant

@@ -1,0 +1,2 @@
+# BUSY held at 1
+s/assign busy = ctrl_q ||/assign busy = 1'b1 ||/

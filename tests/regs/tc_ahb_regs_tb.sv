@@ -1,0 +1,639 @@
+// Register block testbench
+
+module tc_ahb_regs_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real FabPeriod = 2.5;
+
+  // Core clock periods in ps, from 1.25 GHz down to 100 MHz
+  localparam int RatioCount = 7;
+  localparam int CorePeriodsPs[RatioCount] = '{800, 1111, 2500, 3333, 4000, 5000, 10000};
+  localparam int PhaseCount = 3;
+  localparam int Repeats = 4;
+  localparam int VariantCount = 4;
+  localparam int ShownErrors = 5;
+
+  localparam logic [11:0] CtrlAddress   = 12'h004;
+  localparam logic [11:0] StepsAddress  = 12'h008;
+  localparam logic [11:0] StatusAddress = 12'h00C;
+
+  typedef enum int {
+    BackToBack,
+    ReadsBetween,
+    IdleGaps,
+    IgnoredWrites
+  } variant_e;
+
+  // Unit pins
+  logic        fab_clk       = 1'b0;
+  logic        fab_rst_n     = 1'b0;
+  logic        ahb_hsel      = 1'b0;
+  logic [11:0] ahb_haddr     = '0;
+  logic [1:0]  ahb_htrans    = 2'b00;
+  logic        ahb_hwrite    = 1'b0;
+  logic [2:0]  ahb_hsize     = 3'b010;
+  logic [31:0] ahb_hwdata    = '0;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        core_clk      = 1'b0;
+  logic        core_rst_n    = 1'b0;
+  logic        core_in_reset = 1'b1;
+  logic        enable_next;
+  logic [15:0] core_last_step;
+  logic        done_clear_ok;
+
+  // No set is ever started, so ACTIVE follows the core's ENABLE alone and BUSY has no set to wait for.
+  logic        set_start     = 1'b0;
+  logic        set_done      = 1'b0;
+  logic        done_toggle   = 1'b0;
+  logic        nan_event     = 1'b0;
+  logic        inf_event     = 1'b0;
+
+  tc_ahb_regs #(
+    .TILE_COUNT (16)
+  ) dut (
+    .fab_clk        (fab_clk),
+    .fab_rst_n      (fab_rst_n),
+    .ahb_hsel       (ahb_hsel),
+    .ahb_haddr      (ahb_haddr),
+    .ahb_htrans     (ahb_htrans),
+    .ahb_hwrite     (ahb_hwrite),
+    .ahb_hsize      (ahb_hsize),
+    .ahb_hwdata     (ahb_hwdata),
+    .ahb_hready     (ahb_hready),
+    .ahb_hreadyout  (ahb_hreadyout),
+    .ahb_hresp      (ahb_hresp),
+    .ahb_hrdata     (ahb_hrdata),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .core_in_reset  (core_in_reset),
+    .set_start      (set_start),
+    .set_done       (set_done),
+    .done_toggle    (done_toggle),
+    .nan_event      (nan_event),
+    .inf_event      (inf_event),
+    .enable_next    (enable_next),
+    .core_last_step (core_last_step),
+    .done_clear_ok  (done_clear_ok)
+  );
+
+  // The unit is the only slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  // Clocks
+  always #(FabPeriod / 2.0) fab_clk = !fab_clk;
+
+  int   core_period_ps = 2500;
+  real  core_period    = 2.5;
+  logic core_running   = 1'b0;
+
+  always begin
+    wait (core_running);
+    core_clk = 1'b1;
+    #(real'(core_period_ps / 2) / 1000.0);
+    core_clk = 1'b0;
+    #(real'(core_period_ps - core_period_ps / 2) / 1000.0);
+  end
+
+  // Report reset until six edges after release, when the core's ports open
+  int  release_edges     = 0;
+  real in_reset_end_time = 1.0e9;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      release_edges <= 0;
+      core_in_reset <= 1'b1;
+      in_reset_end_time = 1.0e9;
+    end else if (release_edges < 6) begin
+      release_edges <= release_edges + 1;
+    end else if (core_in_reset) begin
+      core_in_reset <= 1'b0;
+      in_reset_end_time = $realtime;
+    end
+  end
+
+  // Random numbers, the same on every simulator
+  int unsigned seed = 1;
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int below(input int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic logic [15:0] random_steps();
+    case (below(8))
+      0: return 16'd1;
+      1: return 16'hFFFF;
+      default: return 16'(1 + below(65535));
+    endcase
+  endfunction
+
+  // Checks
+  // Show the first few failures of each kind, a kind being the message up to its first digit or colon, so
+  // that a fault that fails one check often does not hide the other checks it fails.
+  int checks = 0;
+  int failed = 0;
+  int shown[string];
+
+  function automatic string message_kind(input string message);
+    for (int i = 0; i < message.len(); i++) begin
+      if ((message[i] >= "0" && message[i] <= "9") || message[i] == ":") return message.substr(0, i - 1);
+    end
+    return message;
+  endfunction
+
+  function automatic void check(input logic condition, input string message);
+    string kind;
+    checks++;
+    if (condition !== 1'b1) begin
+      failed++;
+      kind = message_kind(message);
+      if (!shown.exists(kind)) shown[kind] = 0;
+      if (shown[kind] < ShownErrors) begin
+        shown[kind]++;
+        $error("%0.3f ns: %s", $realtime, message);
+      end
+    end
+  endfunction
+
+  // Model of the registers
+  // Sends are known only as a window [send_low, send_high]: the echo takes at least four core cycles and
+  // one fab cycle, and at most six core cycles and three fab cycles (the core sees a value within three
+  // core cycles and echoes it three cycles later, and the echo's synchronizer is taken to need up to three).
+  logic        enable_model;
+  logic [15:0] steps_model;
+  real         send_low;
+  real         send_high;
+  real         last_ctrl_time;
+  logic [15:0] epoch_steps[$];
+  real         epoch_start[$];
+  int          ignored_writes;
+
+  function automatic real echo_low(input real sent);
+    return sent + 4.0 * core_period + FabPeriod;
+  endfunction
+
+  function automatic real echo_high(input real sent);
+    return sent + 6.0 * core_period + 3.0 * FabPeriod;
+  endfunction
+
+  function automatic real settle_time();
+    return 12.0 * FabPeriod + 12.0 * core_period;
+  endfunction
+
+  function automatic void model_reset(input real release_time);
+    enable_model = 1'b0;
+    steps_model = 16'd1;
+    send_low = release_time;
+    send_high = release_time;
+    last_ctrl_time = release_time;
+  endfunction
+
+  // Transfer register watch
+  // The register must hold from the fab edge that raises ENABLE to the core edge that captures it. This is
+  // checked on the unit's registers, because a zero-delay simulation captures the old value even when a
+  // reload lands on the capture edge, where silicon can capture a mix of both.
+  logic watch_on     = 1'b0;
+  logic capture_owed = 1'b0;
+  real  raise_time   = 0.0;
+  real  capture_time = -1.0;
+
+  always @(posedge dut.enable_q) begin
+    if (watch_on) begin
+      check(!capture_owed, $sformatf("STEPS transfer register reloaded by an ENABLE rise before the core captured the rise at %0.3f ns",
+                                     raise_time));
+      capture_owed = 1'b1;
+      raise_time = $realtime;
+    end
+  end
+
+  always @(dut.steps_transfer_q) begin
+    if (watch_on) begin
+      check(!((capture_owed && $realtime > raise_time) || $realtime == capture_time),
+            $sformatf("STEPS transfer register reloaded while the core had still to capture the ENABLE rise of %0.3f ns (new value %04h)",
+                      raise_time, dut.steps_transfer_q));
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (watch_on && core_rst_n && dut.enable_sync === 1'b1 && dut.enable_seen_q === 1'b0) begin
+      capture_owed = 1'b0;
+      capture_time = $realtime;
+    end
+  end
+
+  // Core view of ENABLE and STEPS
+  logic monitor_on       = 1'b0;
+  logic enable_seen      = 1'b0;
+  logic level_counted    = 1'b0;
+  int   level_cycles     = 0;
+  logic capture_due      = 1'b0;
+  real  last_core_edge   = 0.0;
+  real  rise_edge        = 0.0;
+  int   last_epoch       = -1;
+  int   rises            = 0;
+  int   falls            = 0;
+
+  // Check the value held after a rise against the ENABLE = 1 write that raised it
+  // The first rise comes from the first write, sent at once from a quiet bus. A later one needs a send of
+  // 0 in between, so it comes from a later write, made before the rise.
+  function automatic void check_capture(input real capture_edge);
+    int chosen;
+    chosen = -1;
+    if (epoch_steps.size() == 0) begin
+      check(1'b0, "ENABLE rose at the core with no ENABLE = 1 write");
+      return;
+    end
+    if (last_epoch < 0) begin
+      chosen = 0;
+      check(capture_edge <= epoch_start[0] + 3.0 * core_period + 0.0005,
+            $sformatf("core took %0.3f ns to capture STEPS, more than three core cycles after the ENABLE = 1 write at %0.3f ns",
+                      capture_edge - epoch_start[0], epoch_start[0]));
+    end else begin
+      for (int j = last_epoch + 1; j < epoch_steps.size(); j++) begin
+        if (epoch_start[j] < rise_edge && chosen < 0 && core_last_step === epoch_steps[j] - 16'd1) chosen = j;
+      end
+      if (chosen < 0) begin
+        check(1'b0, $sformatf("core captured a wrong STEPS value at a later ENABLE rise: %04h (last step %04h), expected one written after %04h",
+                              core_last_step + 16'd1, core_last_step, epoch_steps[last_epoch]));
+        return;
+      end
+    end
+    check(core_last_step === epoch_steps[chosen] - 16'd1,
+          $sformatf("core captured a wrong STEPS value at the ENABLE rise of %0.3f ns: %04h (last step %04h), expected %04h",
+                    rise_edge, core_last_step + 16'd1, core_last_step, epoch_steps[chosen]));
+    last_epoch = chosen;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!monitor_on || !core_rst_n) begin
+      enable_seen = enable_next;
+      level_counted = 1'b0;
+      capture_due = 1'b0;
+    end else begin
+      if (capture_due) begin
+        capture_due = 1'b0;
+        check_capture(last_core_edge);
+      end
+      if (enable_next !== enable_seen) begin
+        if (level_counted) begin
+          check(level_cycles >= 3, $sformatf("core saw ENABLE = %0b for %0d core cycles, fewer than three",
+                                             enable_seen, level_cycles));
+        end
+        level_counted = 1'b1;
+        level_cycles = 1;
+        enable_seen = enable_next;
+        if (enable_next === 1'b1) begin
+          rises++;
+          rise_edge = last_core_edge;
+          capture_due = 1'b1;
+        end else begin
+          falls++;
+        end
+      end else begin
+        level_cycles++;
+      end
+    end
+    last_core_edge = $realtime;
+  end
+
+  // AHB-Lite transfers
+  typedef struct {
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    int          idle;
+  } transfer_t;
+
+  transfer_t queue[$];
+  int        steps_in_window;
+  int        enable_in_window;
+
+  function automatic void add(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              input int idle = 0);
+    transfer_t item;
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.idle = idle;
+    queue.push_back(item);
+  endfunction
+
+  // Apply a write at the end of its data phase
+  function automatic void apply_write(input transfer_t item, input real written);
+    real low;
+    real high;
+    if (item.address == CtrlAddress) begin
+      if (written < send_high) begin
+        low = (written > send_low) ? written : send_low;
+        high = echo_high(send_high);
+      end else if (written < echo_low(send_low)) begin
+        low = echo_low(send_low);
+        high = echo_high(send_high);
+      end else begin
+        low = written;
+        high = (written > echo_high(send_high)) ? written : echo_high(send_high);
+      end
+      send_low = low;
+      send_high = high;
+      last_ctrl_time = written;
+      if (item.data[0] && !enable_model) begin
+        if (epoch_steps.size() > 0 && capture_owed) enable_in_window++;
+        epoch_steps.push_back(steps_model);
+        epoch_start.push_back(written);
+      end
+      enable_model = item.data[0];
+    end else if (item.address == StepsAddress) begin
+      if (enable_model || item.data[15:0] == 16'd0) begin
+        ignored_writes++;
+      end else begin
+        if (epoch_steps.size() > 0 && capture_owed) steps_in_window++;
+        steps_model = item.data[15:0];
+      end
+    end
+  endfunction
+
+  // Compare a read whose data phase began at the given edge
+  function automatic void check_read(input transfer_t item, input logic [31:0] data, input real started);
+    logic must_busy;
+    logic must_idle;
+    case (item.address)
+      CtrlAddress: check(data === {31'd0, enable_model}, $sformatf("CTRL read back as %08h, expected ENABLE %0b", data, enable_model));
+      StepsAddress: check(data === {16'd0, steps_model}, $sformatf("STEPS read back as %08h, expected %04h", data, steps_model));
+      StatusAddress: begin
+        must_busy = enable_model || started < echo_low(send_low);
+        must_idle = !enable_model && started >= last_ctrl_time + settle_time();
+        check(data[31:2] === 30'd0 && data[0] !== 1'bx, $sformatf("STATUS read back as %08h, with a bit above CORE_IN_RESET set or BUSY unknown", data));
+        if (started >= in_reset_end_time + 3.0 * FabPeriod) begin
+          check(data[1] === 1'b0, $sformatf("STATUS.CORE_IN_RESET read as 1 with the core out of reset since %0.3f ns",
+                                             in_reset_end_time));
+        end
+        if (must_busy) begin
+          check(data[0] === 1'b1, $sformatf("STATUS.BUSY read as 0 before the last CTRL value's echo could arrive (ENABLE %0b, echo due from %0.3f ns)",
+                                             enable_model, echo_low(send_low)));
+        end
+        if (must_idle) begin
+          check(data[0] === 1'b0, $sformatf("STATUS.BUSY still read as 1 more than twelve fab and twelve core cycles after the last CTRL write at %0.3f ns",
+                                             last_ctrl_time));
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Run the queued transfers, pipelined, from just after a fab edge
+  task automatic run_transfers();
+    transfer_t current;
+    logic      current_valid;
+    logic      presented;
+    int        idle_left;
+    real       data_start;
+    current_valid = 1'b0;
+    idle_left = (queue.size() != 0) ? queue[0].idle : 0;
+    while (queue.size() != 0 || current_valid) begin
+      ahb_hwdata <= (current_valid && current.write) ? current.data : 32'd0;
+      presented = queue.size() != 0 && idle_left == 0;
+      if (presented) begin
+        ahb_hsel <= 1'b1;
+        ahb_htrans <= 2'b10;
+        ahb_haddr <= queue[0].address;
+        ahb_hwrite <= queue[0].write;
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        if (queue.size() != 0) idle_left--;
+      end
+      data_start = $realtime;
+      @(posedge fab_clk);
+
+      // Finish the data phase that ends at this edge
+      if (current_valid) begin
+        check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
+              $sformatf("transfer answered HREADYOUT %0b HRESP %0b at offset %03h", ahb_hreadyout, ahb_hresp, current.address));
+        if (current.write) apply_write(current, $realtime);
+        else check_read(current, ahb_hrdata, data_start);
+      end
+
+      current_valid = presented;
+      if (presented) begin
+        current = queue.pop_front();
+        idle_left = (queue.size() != 0) ? queue[0].idle : 0;
+      end
+    end
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'd0;
+  endtask
+
+  // Read STATUS back to back until BUSY must have fallen
+  task automatic poll_status();
+    int reads;
+    reads = int'((last_ctrl_time + settle_time() - $realtime) / FabPeriod) + 3;
+    if (reads < 3) reads = 3;
+    for (int n = 0; n < reads; n++) add(1'b0, StatusAddress, 32'd0);
+    run_transfers();
+  endtask
+
+  // Restart both domains at a new core period and phase
+  // Both resets are held for a round trip of the CTRL request, whose synchronizers and echo have no reset.
+  task automatic restart(input int period_ps, input int phase_ps);
+    monitor_on = 1'b0;
+    watch_on = 1'b0;
+    capture_owed = 1'b0;
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    if (core_running) @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_running = 1'b0;
+    #20.0;
+
+    core_period_ps = period_ps;
+    core_period = real'(period_ps) / 1000.0;
+    @(posedge fab_clk);
+    #(real'(phase_ps) / 1000.0);
+    core_running = 1'b1;
+    repeat (16) @(posedge core_clk);
+    repeat (16) @(posedge fab_clk);
+
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (8) @(posedge core_clk);
+    check(enable_next === 1'b0, "core sees ENABLE = 1 while the fab reset is held");
+    @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    @(posedge fab_clk);
+    model_reset($realtime);
+    epoch_steps.delete();
+    epoch_start.delete();
+    watch_on = 1'b1;
+    monitor_on = 1'b1;
+
+    // Read the reset values and wait for the reset's ENABLE = 0 to be echoed
+    add(1'b0, StepsAddress, 32'd0);
+    add(1'b0, CtrlAddress, 32'd0);
+    poll_status();
+  endtask
+
+  // One sequence: ENABLE 1, 0, 1 with a new STEPS value between
+  task automatic run_sequence(input variant_e variant, output logic second_rise);
+    logic [15:0] first_steps;
+    logic [15:0] second_steps;
+    logic [15:0] ignored_steps;
+    logic [15:0] upper_bits;
+    int          capture_gaps;
+    int          echo_gaps;
+    int          rises_before;
+    int          falls_before;
+
+    epoch_steps.delete();
+    epoch_start.delete();
+    last_epoch = -1;
+    rises_before = rises;
+    falls_before = falls;
+    first_steps = random_steps();
+    do second_steps = random_steps(); while (second_steps == first_steps);
+
+    case (variant)
+      BackToBack: begin
+        add(1'b1, StepsAddress, {16'd0, first_steps});
+        add(1'b1, CtrlAddress, 32'd1);
+        add(1'b1, CtrlAddress, 32'd0);
+        add(1'b1, StepsAddress, {16'd0, second_steps});
+        add(1'b1, CtrlAddress, 32'd1);
+      end
+      ReadsBetween: begin
+        add(1'b1, StepsAddress, {16'd0, first_steps});
+        add(1'b1, CtrlAddress, 32'd1);
+        add(1'b0, CtrlAddress, 32'd0);
+        add(1'b0, StatusAddress, 32'd0);
+        add(1'b1, CtrlAddress, 32'd0);
+        add(1'b0, CtrlAddress, 32'd0);
+        add(1'b0, StatusAddress, 32'd0);
+        add(1'b1, StepsAddress, {16'd0, second_steps});
+        add(1'b0, StepsAddress, 32'd0);
+        add(1'b0, StatusAddress, 32'd0);
+        add(1'b1, CtrlAddress, 32'd1);
+        add(1'b0, CtrlAddress, 32'd0);
+        add(1'b0, StatusAddress, 32'd0);
+      end
+      IdleGaps: begin
+        // Place ENABLE = 0 and STEPS over the capture, and the last ENABLE = 1 up to the echo of the 0
+        capture_gaps = int'(3.0 * core_period / FabPeriod) + 2;
+        echo_gaps = int'((10.0 * core_period + 5.0 * FabPeriod) / FabPeriod) + 2;
+        add(1'b1, StepsAddress, {16'd0, first_steps});
+        add(1'b1, CtrlAddress, 32'd1, below(3));
+        add(1'b1, CtrlAddress, 32'd0, below(capture_gaps));
+        add(1'b1, StepsAddress, {16'd0, second_steps}, below(capture_gaps));
+        add(1'b1, CtrlAddress, 32'd1, below(echo_gaps));
+      end
+      IgnoredWrites: begin
+        // Write STEPS while ENABLE is 1, and with bits [15:0] at 0 and upper bits set
+        ignored_steps = random_steps();
+        upper_bits = 16'(random32()) | 16'h0001;
+        add(1'b1, StepsAddress, {16'd0, first_steps});
+        add(1'b1, CtrlAddress, 32'd1);
+        add(1'b1, StepsAddress, {upper_bits, ignored_steps});
+        add(1'b1, CtrlAddress, 32'd0);
+        add(1'b1, StepsAddress, {16'd0, second_steps});
+        add(1'b1, StepsAddress, {upper_bits, 16'd0});
+        add(1'b1, CtrlAddress, 32'd1);
+        add(1'b1, StepsAddress, {16'd0, ignored_steps ^ 16'h8000});
+        add(1'b0, StepsAddress, 32'd0);
+      end
+      default: ;
+    endcase
+    run_transfers();
+
+    // Let the last value settle, then read back with ENABLE still 1
+    while ($realtime < last_ctrl_time + settle_time() + FabPeriod) @(posedge fab_clk);
+    add(1'b0, StatusAddress, 32'd0);
+    add(1'b0, CtrlAddress, 32'd0);
+    add(1'b0, StepsAddress, 32'd0);
+    run_transfers();
+    check(enable_next === 1'b1, "core does not see ENABLE = 1 once the sequence has settled");
+    check(rises - rises_before >= 1, "core saw no ENABLE rise in the sequence");
+    check(!capture_owed, "an ENABLE rise was never captured by the core");
+    if (last_epoch >= 0) begin
+      check(core_last_step === epoch_steps[last_epoch] - 16'd1,
+            $sformatf("core holds a wrong last step after the sequence: %04h, expected %04h", core_last_step,
+                      epoch_steps[last_epoch] - 16'd1));
+    end
+    second_rise = rises - rises_before >= 2;
+    check(rises - rises_before == falls - falls_before + 1,
+          $sformatf("core saw %0d ENABLE rises and %0d falls in the sequence", rises - rises_before, falls - falls_before));
+
+    // Clear ENABLE and wait for BUSY to fall
+    add(1'b1, CtrlAddress, 32'd0);
+    run_transfers();
+    poll_status();
+    check(enable_next === 1'b0, "core still sees ENABLE = 1 after BUSY has had time to fall");
+  endtask
+
+  function automatic string variant_name(input variant_e variant);
+    case (variant)
+      BackToBack: return "back-to-back";
+      ReadsBetween: return "STATUS reads between";
+      IdleGaps: return "idle gaps";
+      IgnoredWrites: return "ignored STEPS writes";
+      default: return "?";
+    endcase
+  endfunction
+
+  // Time-out
+  initial begin
+    #2ms;
+    $fatal(1, "register testbench timed out at %0.3f ns", $realtime);
+  end
+
+  // Run every ratio, phase and sequence
+  initial begin
+    int       phase_ps;
+    int       second_rises;
+    int       steps_before;
+    int       enable_before;
+    int       ignored_before;
+    logic     second_rise;
+    variant_e variant;
+
+    void'($value$plusargs("seed=%d", seed));
+    random_state = {32'h9E37_79B9, seed ^ 32'h7F4A_7C15};
+    $display("register testbench: seed %0d, fab_clk %0.1f MHz", seed, 1000.0 / FabPeriod);
+
+    for (int ratio = 0; ratio < RatioCount; ratio++) begin
+      for (int phase = 0; phase < PhaseCount; phase++) begin
+        phase_ps = below(CorePeriodsPs[ratio]);
+        restart(CorePeriodsPs[ratio], phase_ps);
+        for (int v = 0; v < VariantCount; v++) begin
+          variant = variant_e'(v);
+          second_rises = 0;
+          steps_before = steps_in_window;
+          enable_before = enable_in_window;
+          ignored_before = ignored_writes;
+          for (int n = 0; n < ((variant == IdleGaps) ? 2 * Repeats : Repeats); n++) begin
+            run_sequence(variant, second_rise);
+            if (second_rise) second_rises++;
+          end
+          $display("core_clk %6.1f MHz, phase %6.3f ns, %s: %0d runs, second rise seen in %0d, written before the capture: STEPS in %0d, ENABLE = 1 in %0d; %0d writes ignored; %0d checks, %0d failed",
+                   1.0e6 / real'(CorePeriodsPs[ratio]), real'(phase_ps) / 1000.0, variant_name(variant),
+                   (variant == IdleGaps) ? 2 * Repeats : Repeats, second_rises, steps_in_window - steps_before,
+                   enable_in_window - enable_before, ignored_writes - ignored_before, checks, failed);
+        end
+      end
+    end
+
+    $display("%0d passed, %0d failed", checks - failed, failed);
+    if (failed != 0 || checks == 0) $fatal(1, "register testbench failed");
+    $finish;
+  end
+
+endmodule

@@ -116,9 +116,15 @@ What the sign-off runs and the project's checks leave out:
 - JOBS is exact across a core reset only while the `fab_clk` period is at
   most four `core_clk` periods; on the RTL before the CTRL handshake, the
   bench's JOBS case failed only outside that range (doc/design_review.rst,
-  S6), and the STEPS case S7 has no bench case.
-- Two tile mutants survive in sign-off; `runs/tc_tile_signoff_1.rst` shows
-  why no test at the ports can catch them.
+  S6).
+- The STEPS case S7 is driven only by the register block testbench, in
+  zero-delay simulation, so a metastable capture rests on the crossing
+  argument of the specification (Clocks and crossings).
+- Two tile mutants survive in sign-off's mutation check, which runs the
+  top-level bench: `runs/tc_tile_signoff_1.rst` shows why no test at the
+  top's ports can catch them. The tile testbench catches both, and CI runs
+  it on both faulty tiles (doc/verification.rst, section "Unit testbenches
+  on faulty RTL").
 
 The RTL is frozen (see the specification, section "RTL freeze"): the tile
 and die outlines above are fixed, and a later RTL change needs a reason
@@ -152,7 +158,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the numerics model check, the tile bench, `signoff run --only
+It runs the numerics model check, the tile and register block testbenches
+with their faulty copies of the RTL, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the tile through routing
 and the top through detailed placement with the flow's own checks,
 equivalence of the tile's netlists with the RTL, the floorplan and scan
@@ -190,6 +197,8 @@ Single stages:
     make hold-classes DESIGN=siegenite_tc   # hold paths and buffers by class
     make checks                        # own scan, reset and SLVT checks
     make model-check                   # numerics model against the directed cases
+    make tile-bench tile-bench-bad     # tile testbench, and on two faulty tiles
+    make regs-bench regs-bench-bad     # register block testbench, and on faulty copies
 
 Every stage reruns when the content of its inputs changes. `build/` starts
 empty in a clean checkout.
