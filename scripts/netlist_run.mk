@@ -12,10 +12,10 @@ NETLIST_PACKAGE := model/tc_model_pkg.sv
 NETLIST_BENCH   := tb/siegenite_tc_tb.sv
 NETLIST_RUNS    := tb/runs.txt
 
-# Tests and the lines that each one's log must hold
-NETLIST_TESTS             := workload latency
-netlist_expected_workload := 'BENCH PASS' 'FIGURE fp32_macs_per_cycle 64.00'
-netlist_expected_latency  := 'BENCH PASS' 'FIGURE l2_latency_cycles 2'
+# Tests, each at its first seed in runs.txt, and the lines that a log must hold besides BENCH PASS
+NETLIST_TESTS             := workload numerics backpressure control flags core_reset fab_reset regmap latency soak
+netlist_expected_workload := 'FIGURE fp32_macs_per_cycle 64.00'
+netlist_expected_latency  := 'FIGURE l2_latency_cycles 2'
 
 # Cell models, from the kit's Liberty by default or the kit's own Verilog with NETLIST_MODELS=kit
 NETLIST_MODELS ?= liberty
@@ -54,7 +54,7 @@ if [ $$status -ne 0 ]; then echo "FAIL: $(2): the simulator ended with $$status"
 if grep -qE '$(SIM_ERROR_LINE)|^ERROR at |^BENCH FAIL' $(1)/$(2).log; then \
   echo "FAIL: $(2): $$(grep -cE '$(SIM_ERROR_LINE)' $(1)/$(2).log) errors reported in $(1)/$(2).log"; status=1; \
 fi; \
-for expected in $(netlist_expected_$(2)); do \
+for expected in 'BENCH PASS' $(netlist_expected_$(2)); do \
   grep -qxF -- "$$expected" $(1)/$(2).log || { echo "FAIL: $(2): no line '$$expected'"; status=1; }; \
 done; \
 [ $$status -eq 0 ] && echo "PASS: $(2) on the netlists"
