@@ -178,7 +178,9 @@ Fab reset
 ~~~~~~~~~
 
 ``fab_rst_n`` is released synchronously to ``fab_clk``. Let F be the first
-``fab_clk`` edge that samples it high.
+``fab_clk`` edge that samples it high. The pulse must cover at least four
+``fab_clk`` edges, the shortest fab reset that the top-level testbench
+applies. The registers reset at every edge that samples it low.
 
 * While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A
   transfer in that time has no effect and reads 0.
