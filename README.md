@@ -103,9 +103,9 @@ What the sign-off runs and the project's checks leave out:
   shift mode, so the readback's routed shift step leaves 400 endpoints of
   the tile and 11,368 of the top unconstrained. The shift views avoid this
   by holding the scan flops' SE pins at 1 rather than `scan_en`.
-- The netlist run of the whole array is zero-delay, with each of the
-  bench's ten tests at its first seed (runs/netlist_run_2.rst); release
-  1.1's own run took two of them.
+- The netlist run of the whole array is zero-delay. It runs all twelve
+  runs of the bench's list, every test at every seed that the list names
+  (runs/netlist_run_3.rst); release 1.1's own run took two of the tests.
 - The top keeps 5,164 hold buffers, mostly on the A, B and L2 input
   registers, because an input is timed from the mean clock arrival without
   common path credit (runs/siegenite_tc_clock_1.rst,
@@ -194,7 +194,7 @@ Single stages:
     make top-gds                       # top through routing and the merged GDS
     make handoff                       # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
     make handoff-readback              # read every hand-off view back
-    make netlist-run                   # every bench test on the routed netlists
+    make netlist-run                   # every run of the bench list on the routed netlists
     make hold-classes DESIGN=siegenite_tc   # hold paths and buffers by class
     make checks                        # own scan, reset and SLVT checks
     make model-check                   # numerics model against the directed cases
