@@ -68,7 +68,7 @@ scan_fresh = for order in $(2); do \
 done
 
 .PHONY: checks check-scan check-scan-bad check-scan-verilator check-scan-verilator-bad check-reset check-reset-bad \
-        check-reset-netlist check-reset-netlist-bad check-vt check-vt-bad top-check-scan top-check-scan-verilator \
+        check-reset-netlist check-reset-netlist-bad check-vt check-vt-bad check-drc-windows-bad top-check-scan top-check-scan-verilator \
         top-check-vt
 
 # Copy the kit's models for each flavour
@@ -194,6 +194,22 @@ check-vt-bad: $(VT_BAD)/netlist.v
 	  $(PYTHON) scripts/vt_share.py --netlist $(VT_BAD)/netlist.v --top vt_heavy --limit $(SLVT_LIMIT), \
 	  $(VT_BAD)/expected.txt)
 
+# Maps of checked DRC windows that the window count must refuse
+# Three bad maps (a wrong character, a row too few, a row too narrow) are each refused; the map of an
+# earlier record is read as the control, and the count then stops on the case folder, which holds no
+# window clips.
+DRC_WINDOWS_BAD    := tests/cases/drc_windows_bad
+DRC_WINDOWS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+DRC_WINDOWS_DIE    := --width 295.488 --height 355.050
+
+check-drc-windows-bad: scripts/drc_windows.py runs/drc_windows_top_2.txt
+	@$(call check_rejects,drc_windows_bad, \
+	  for map in $(DRC_WINDOWS_BAD)/bad_char.txt $(DRC_WINDOWS_BAD)/short.txt $(DRC_WINDOWS_BAD)/narrow.txt \
+	             runs/drc_windows_top_2.txt; do \
+	    $(DRC_WINDOWS_PYTHON) scripts/drc_windows.py $(DRC_WINDOWS_DIE) --earlier-map $$map $(DRC_WINDOWS_BAD); \
+	  done, \
+	  $(DRC_WINDOWS_BAD)/expected.txt)
+
 # Top targets
 top-check-scan top-check-scan-verilator top-check-vt: top-%:
 	$(MAKE) DESIGN=siegenite_tc $*
@@ -203,7 +219,7 @@ checks:
 	$(MAKE) DESIGN=$(CHECK_TILE) check-scan check-vt
 	$(MAKE) DESIGN=siegenite_tc check-scan check-vt
 	$(MAKE) check-reset check-reset-netlist
-	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad
+	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad check-drc-windows-bad
 	$(MAKE) netlist-run netlist-run-bad NETLIST_STAGE=$(CHECK_STAGE)
 
 # Flat against abstract timing of the top
