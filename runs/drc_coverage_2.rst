@@ -190,3 +190,114 @@ second and 22 to 26 in the third, against 104 for seed 5. The map, north at the 
    ..#.#####.#....##.......###..#
    ..##########.##.##....#.##.#..
    #######.#########.############
+
+Top, draws on the rebuilt GDS
+-----------------------------
+
+The top's GDS was built again from the committed sources, with ``make
+DESIGN=tc_tile gds`` and then ``make DESIGN=siegenite_tc gds`` (``THREADS=8``),
+and came out byte for byte the same as the release's (sha256 starting
+``be2b40a45a2fbc12``), as did both routed netlists. Fourteen more draws ran
+on it, each ``signoff run signoff/siegenite_tc.toml --only drc --seed N -j 3
+--out build/signoff/top_drc_sN`` at low priority, five side by side in the
+first two rounds and four in the third, beside the CI run of run record "CI
+from a clean clone after release 1.1". The seeds were chosen from screening
+draws of seeds 28 to 86 on one thread, each stopped once its clips were
+written, for the windows that each would add; no screening draw is counted.
+Each draw below ran to its end and passed the deck (``PASS drc 3 of 3
+items``), with its markers in the 15 rules that stock blocks also break,
+which are not judged. Each draw's copies of the layout and its routing
+were deleted once it ended, and its clips kept for the count. The deck took 5,061 to 5,542 s a draw, and the
+markers numbered 197,220 to 202,093:
+
+=====  =====  ============  ==========
+seed   round  deck time     markers
+=====  =====  ============  ==========
+33     1      5,218 s       200,242
+30     1      5,061 s       198,172
+28     1      5,242 s       201,344
+31     1      5,175 s       199,717
+39     1      5,215 s       202,093
+42     2      5,347 s       199,957
+41     2      5,323 s       199,594
+46     2      5,273 s       201,683
+43     2      5,078 s       198,961
+58     2      5,392 s       199,250
+57     3      5,536 s       201,524
+55     3      5,509 s       197,220
+62     3      5,542 s       199,867
+40     3      5,434 s       198,136
+=====  =====  ============  ==========
+
+The draws of the section before ("Top, draws after the release run") are
+not kept, so their windows were read from that section's map, committed as
+``runs/drc_windows_top_2.txt``. ``scripts/drc_windows.py --earlier-map
+runs/drc_windows_top_2.txt --write-map runs/drc_windows_top_3.txt`` started
+from that map and counted the fourteen draws' clips::
+
+   drc_windows: runs/drc_windows_top_2.txt: 754 windows checked by earlier runs, union 754
+   drc_windows: build/signoff/top_drc_s33: 216 windows, 25 not in an earlier run, union 779
+   drc_windows: build/signoff/top_drc_s30: 216 windows, 19 not in an earlier run, union 798
+   drc_windows: build/signoff/top_drc_s28: 216 windows, 17 not in an earlier run, union 815
+   drc_windows: build/signoff/top_drc_s31: 216 windows, 17 not in an earlier run, union 832
+   drc_windows: build/signoff/top_drc_s39: 216 windows, 21 not in an earlier run, union 853
+   drc_windows: build/signoff/top_drc_s42: 216 windows, 17 not in an earlier run, union 870
+   drc_windows: build/signoff/top_drc_s41: 216 windows, 17 not in an earlier run, union 887
+   drc_windows: build/signoff/top_drc_s46: 216 windows, 14 not in an earlier run, union 901
+   drc_windows: build/signoff/top_drc_s43: 216 windows, 11 not in an earlier run, union 912
+   drc_windows: build/signoff/top_drc_s58: 216 windows, 18 not in an earlier run, union 930
+   drc_windows: build/signoff/top_drc_s57: 216 windows, 13 not in an earlier run, union 943
+   drc_windows: build/signoff/top_drc_s55: 216 windows, 12 not in an earlier run, union 955
+   drc_windows: build/signoff/top_drc_s62: 216 windows, 11 not in an earlier run, union 966
+   drc_windows: build/signoff/top_drc_s40: 216 windows, 9 not in an earlier run, union 975
+   drc_windows: union 975 of 1080 windows
+   drc_windows: channel: 193 of 208 windows checked
+   drc_windows: margin: 108 of 116 windows checked
+   drc_windows: over a tile: 494 of 576 windows checked
+   drc_windows: spine: 180 of 180 windows checked
+
+975 of the top's 1,080 windows have now been checked: all 180 of the
+spine's, 193 of the 208 in the channels, 108 of the 116 at the margins and
+494 of the 576 over the tiles. The other 105 windows of the top have not
+been checked: 15 in the channels, 8 at the margins and 82 over the tiles,
+whose layout below M7 is the tile's own, which the tile's draws cover in
+full. The draws added 9 to 25 windows each, against 22 to 26 for the last
+draws of the section before. The map, north at the top, with
+``#`` for a checked window, is ``runs/drc_windows_top_3.txt``::
+
+   ##############################
+   ###.################.###.#####
+   ##.#.#.############..####..###
+   ####.###.####.#####.##########
+   #####.#.####################.#
+   #..####.######.#######.######.
+   ######..########.############.
+   ##############################
+   ############################.#
+   ####################..########
+   #.#########.#############.####
+   #####.#####.#####.############
+   ##..##############.####..##.##
+   .####.####.#######..#####.##.#
+   ############.#####.###.#######
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ###..##.######.#############.#
+   ##################.###########
+   .#######.#######.#############
+   .####.######.#####.#######.###
+   #####.#.############.########.
+   .#######.#############.#.#.#.#
+   #######.######################
+   ##############################
+   ###.#############.######.###.#
+   #################.############
+   ###..#.####.##############.###
+   ##.######..###.#######.####.##
+   ###.#####.#..#.######.#.###.##
+   ############.#####.#.#########
+   #######.######################

@@ -147,3 +147,10 @@ in the spine, 159 of 208 in the channels, 93 of 116 at the margins and 323
 of 576 over the tiles). 326 windows of the top remain unchecked. Run record
 "DRC windows of release 1.1", section "Top, draws after the release run",
 has them.
+
+Fourteen more draws of the top, on the same GDS built again byte for byte
+from the committed sources, each of which passed the deck, raised the count
+to 975 of 1,080 (all 180 in the spine, 193 of 208 in the channels, 108 of
+116 at the margins and 494 of 576 over the tiles). 105 windows of the top
+remain unchecked. Run record "DRC windows of release 1.1", section "Top,
+draws on the rebuilt GDS", has them.

@@ -76,13 +76,14 @@ What the sign-off runs and the project's checks leave out:
 
 - The DRC deck runs on a drawn sample of windows in each run. On release
   1.1's layouts every one of the tile's 49 windows has been checked, over
-  the tile's whole run and nine more draws. Fourteen draws of the top (the
-  whole run's, seed 5, and twelve more after the release run on the same
-  GDS) have checked 754 of its 1,080 windows: 179 of 180 in the spine, 159
-  of 208 in the channels, 93 of 116 at the margins and 323 of 576 over the
-  tiles, whose own layout the tile's draws cover. Each draw passed the
-  deck. The other 326 windows of the top have not been checked; the map of
-  the checked ones is in runs/drc_coverage_2.rst.
+  the tile's whole run and nine more draws. Twenty-eight draws of the top
+  (the whole run's, seed 5, twelve more after the release run, and fourteen
+  on the same GDS built again byte for byte) have checked 975 of its 1,080
+  windows: all 180 in the spine, 193 of 208 in the channels, 108 of 116 at
+  the margins and 494 of 576 over the tiles, whose own layout the tile's
+  draws cover. Each draw passed the deck. The other 105 windows of the top
+  have not been checked; the map of the checked ones is
+  runs/drc_windows_top_3.txt, and the draws are in runs/drc_coverage_2.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
@@ -171,6 +172,8 @@ the own checks on the routed netlists and flat timing) run in `make
 signoff`. The function checks of both levels run beside the layout steps,
 and CI took 22 minutes from a clean clone with an empty home folder
 (1,321 s, beside the release run and DRC draws; runs/release_1_1.rst).
+From a clean clone of commit 1393d03 it took 14 minutes, 839 s of them in
+`make ci`, beside four DRC draws (runs/ci_clean_2.rst).
 
 `make signoff` rebuilds every level from a clean checkout, writes the
 hand-off views and reads them back, runs the whole sign-off command on the
