@@ -254,6 +254,7 @@ clean:
 
 include scripts/checks.mk
 include scripts/netlist_run.mk
+include scripts/timed_run.mk
 include scripts/readback.mk
 include scripts/power.mk
 include scripts/power_estimate.mk

@@ -214,13 +214,15 @@ check-drc-windows-bad: scripts/drc_windows.py runs/drc_windows_top_2.txt
 top-check-scan top-check-scan-verilator top-check-vt: top-%:
 	$(MAKE) DESIGN=siegenite_tc $*
 
-# Every own check on both levels, the slow Verilator runs aside
+# Every own check on both levels, the slow Verilator runs aside, and on the routed layouts the timed run
+# of the tile
 checks:
 	$(MAKE) DESIGN=$(CHECK_TILE) check-scan check-vt
 	$(MAKE) DESIGN=siegenite_tc check-scan check-vt
 	$(MAKE) check-reset check-reset-netlist
 	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad check-drc-windows-bad
 	$(MAKE) netlist-run netlist-run-bad NETLIST_STAGE=$(CHECK_STAGE)
+	$(if $(filter final,$(CHECK_STAGE)),$(MAKE) tile-timed tile-timed-bad,@echo "checks: the timed run of the tile reads the routed tile and runs only with CHECK_STAGE=final")
 
 # Flat against abstract timing of the top
 # The top is read as routed (FLAT_STAGE=final), or from the database of a stage after the clock tree

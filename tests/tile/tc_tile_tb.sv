@@ -43,8 +43,12 @@ module tc_tile_tb;
     .scan_out    (scan_out)
   );
 
+  // Half a clock period in the time unit that the bench is compiled with: 1 in the RTL runs, and in
+  // the timed netlist runs the half period in ps that their delays were placed for
+  parameter real HalfPeriod = 1.0;
+
   initial core_clk = 1'b0;
-  always #1 core_clk = !core_clk;
+  always #(HalfPeriod) core_clk = !core_clk;
 
   // Random numbers, the same on every simulator
   // Draw at most once in a statement, because the standard leaves open the order in which a call's
