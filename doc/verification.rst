@@ -31,6 +31,9 @@ target                       runs                                         passes
                              at SS for setup and at FF for hold           10 ps worse flat
 ``clock-report``             latency of each clock at the level's         skew at most 5% and latency at
                              register clock pins, at SS and FF            most 30% of the clock's period
+``tile-timed``               the tile testbench on the routed tile with   the delays reach every cell, no
+                             its cells' and wires' delays, at SS (late)   timing check of a cell fails, and
+                             and FF (early), pins at the port budgets     the bench passes at both corners
 ===========================  ===========================================  ==================================
 
 ``check-scan``, ``check-scan-verilator`` and ``check-vt`` check the tile by
@@ -39,7 +42,9 @@ default, and the top with ``DESIGN=siegenite_tc`` or as ``top-check-scan``,
 netlist, ``build/DESIGN/place.v``. Set ``CHECK_STAGE=final`` to check the
 routed one. ``make checks`` runs every own check on both levels, with its bad
 cases, except the Verilator runs, which take minutes to build, and the two
-timing checks, which need the routed layouts.
+timing checks, which need the routed layouts. With ``CHECK_STAGE=final`` it
+also runs the timed run of the tile and its bad case, which read the routed
+tile; the sign-off target runs it so.
 
 Scan shift
 ~~~~~~~~~~
@@ -290,6 +295,40 @@ at the typical corner. On release 1.0's routed tile it read 8.50 mW against
 sign-off's 8.41 mW, and 26.5 mW for the top's own cells against 25.9 mW.
 It fails when the workload does not pass or no report is written.
 
+Timed run of the routed tile
+----------------------------
+
+``make tile-timed`` runs the tile testbench on the routed tile's netlist with
+the delays of its cells and extracted wires. ``flow/sdf.tcl`` reads the
+routed database at one corner with the SPEF that the tile's views were
+written from, takes the constraints as sign-off reads them (propagated
+clock, 5% derates), and writes an SDF file with the cells' timing checks.
+SS runs with the late delays and FF with the early ones, each in a folder
+of its own under ``build/checks/timed/``. The netlist's module is renamed
+``tc_tile_routed``, and ``tests/tile/tc_tile_timed.sv`` takes the name
+``tc_tile`` that the bench instantiates, so the bench runs unchanged but for
+its clock, whose half period becomes 555.5 ps.
+
+The bench drives the pins and reads ``res_data`` at the falling edge. The
+wrapper moves both to the port budgets of the constraints, counted from the
+clock arrival at the register that the budgets name: every input reaches
+the netlist as late as its maximum input delay (70% of the period) lets it,
+and ``res_data`` reaches the bench only after the time by which its maximum
+output delay wants it. ``flow/sdf.tcl`` writes these delays into a
+generated package, ``tc_tile_budget_pkg``, and the wrapper stops the run if
+the bench's clock does not run at the period they were placed for. The run
+passes when the simulator reports the delays on every cell and wire, no
+timing check of a cell model fails (a failed one turns its flop's output
+unknown), and the bench passes: 20,000 random cycles at seed 1 by default
+(``TIMED_CYCLES``, ``TIMED_SEED``). ``TIMED_PERIOD_PS`` runs the clock at
+another period, with the budgets scaled with it.
+
+``make tile-timed-bad`` runs SS with the clock at 800 ps, shorter than the
+tile's slowest paths, and must fail: the timing checks fail and the bench
+reports wrong results. Run record "Timed run of the routed tile" has the
+figures, and a sweep of the clock period at SS, whose first failures were
+at the endpoints that static timing names as the worst.
+
 Unit testbenches on faulty RTL
 ------------------------------
 
@@ -397,6 +436,20 @@ path from end to end. Ports are timed with budgets from the clock edge, as
 above. The tile's SPEF is one extraction, read at both corners, as the
 tile's views were written. The top's own wires are the flow's extraction,
 not yet sign-off's.
+
+The timed run is a functional run with delays, not a timing sign-off. It
+runs one tile, one seed and 20,000 cycles a corner, so it times only the
+paths that its traffic sensitizes, and it has no clock uncertainty and no
+common path credit. The minimum port budgets (0 ps) are not placed: the
+bench reads ``res_data`` at the edge at which it drives the inputs, so an
+input can't change at the capturing edge while that edge's result is read.
+Hold at the tile's inputs is left to static timing. The kit's Verilog
+models time a full adder's sum from its inputs, while its Liberty also
+times the sum through the carry output, so the SDF file leaves out those
+7,672 arcs, seven on each of the tile's 1,096 full adders. The scan mode and the whole array are not timed: the
+top-level testbench drives and reads its pins 0.25 ns after each clock
+edge, before the top's clock tree (about 300 ps at SS) has clocked its
+registers.
 
 The clock report times the rising edge only, without derates or
 uncertainty. The tiles' pin registers are the first registers behind the

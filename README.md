@@ -107,6 +107,14 @@ What the sign-off runs and the project's checks leave out:
 - The netlist run of the whole array is zero-delay. It runs all twelve
   runs of the bench's list, every test at every seed that the list names
   (runs/netlist_run_3.rst); release 1.1's own run took two of the tests.
+  Only the tile is simulated with delays: `make tile-timed` runs the tile
+  testbench on the routed tile with its extracted delays at SS and FF, with
+  the pins at the port budgets and the cells' timing checks on, and passed
+  at both corners (20,000 cycles each, runs/timed_run_1.rst). It is no
+  timing sign-off: it reads the tile's worst path 73 to 86 ps shorter than
+  static timing does, times no input hold, and the top-level testbench
+  drives and reads its pins too soon after the clock edge for a timed run
+  of the top.
 - The top keeps 5,164 hold buffers, mostly on the A, B and L2 input
   registers, because an input is timed from the mean clock arrival without
   common path credit (runs/siegenite_tc_clock_1.rst,
@@ -198,6 +206,7 @@ Single stages:
     make handoff                       # GDS, LEF, Liberty of both modes, netlist, SPEF and SDC of both levels
     make handoff-readback              # read every hand-off view back
     make netlist-run                   # every run of the bench list on the routed netlists
+    make tile-timed tile-timed-bad     # tile testbench on the routed tile with its delays, and at 800 ps
     make hold-classes DESIGN=siegenite_tc   # hold paths and buffers by class
     make checks                        # own scan, reset and SLVT checks
     make model-check                   # numerics model against the directed cases
