@@ -34,6 +34,8 @@ target                       runs                                         passes
 ``tile-timed``               the tile testbench on the routed tile with   the delays reach every cell, no
                              its cells' and wires' delays, at SS (late)   timing check of a cell fails, and
                              and FF (early), pins at the port budgets     the bench passes at both corners
+``tile-timed-scan``          the scan shift of ``check-scan`` on the      as above, and the shift passes
+                             routed tile with the same delays
 ===========================  ===========================================  ==================================
 
 ``check-scan``, ``check-scan-verilator`` and ``check-vt`` check the tile by
@@ -43,8 +45,8 @@ netlist, ``build/DESIGN/place.v``. Set ``CHECK_STAGE=final`` to check the
 routed one. ``make checks`` runs every own check on both levels, with its bad
 cases, except the Verilator runs, which take minutes to build, and the two
 timing checks, which need the routed layouts. With ``CHECK_STAGE=final`` it
-also runs the timed run of the tile and its bad case, which read the routed
-tile; the sign-off target runs it so.
+also runs the timed runs of the tile and their bad cases, which read the
+routed tile; the sign-off target runs it so.
 
 Scan shift
 ~~~~~~~~~~
@@ -325,7 +327,19 @@ another period, with the budgets scaled with it.
 
 ``make tile-timed-bad`` runs SS with the clock at 800 ps, shorter than the
 tile's slowest paths, and must fail: the timing checks fail and the bench
-reports wrong results. Run record "Timed run of the routed tile" has the
+reports wrong results.
+
+``make tile-timed-scan`` runs the scan shift testbench of ``check-scan`` on
+the routed tile with the same delays, at SS and FF, with ``scan_en`` at 1
+and the clock at 100 MHz, and passes when the shift passes and no timing
+check fails. Its delays come from the functional constraints: the shift
+constraints hold the clock gates' SE pins at 1, and the timer then passes
+no rising edge through the gates, so their clock arcs would be missing.
+``scan_en`` stays at 1 through the shift, so the delays of its own buffer
+tree, which the functional constraints leave out, do not enter. In ``make
+tile-timed-scan-bad`` the clock wire of the second flop of chain 0 takes
+600 ps at FF, so that the flop takes its neighbour's new bit at the same
+edge, and the shift must fail. Run record "Timed run of the routed tile" has the
 figures, and a sweep of the clock period at SS, whose first failures were
 at the endpoints that static timing names as the worst.
 
@@ -446,7 +460,10 @@ input can't change at the capturing edge while that edge's result is read.
 Hold at the tile's inputs is left to static timing. The kit's Verilog
 models time a full adder's sum from its inputs, while its Liberty also
 times the sum through the carry output, so the SDF file leaves out those
-7,672 arcs, seven on each of the tile's 1,096 full adders. The scan mode and the whole array are not timed: the
+7,672 arcs, seven on each of the tile's 1,096 full adders. The timed
+scan shift changes the inputs at the falling edge, so it times the chains
+inside the tile and not ``scan_in`` against its budgets. The capture cycles
+of scan and the whole array are not timed: the
 top-level testbench drives and reads its pins 0.25 ns after each clock
 edge, before the top's clock tree (about 300 ps at SS) has clocked its
 registers.

@@ -222,7 +222,7 @@ checks:
 	$(MAKE) check-reset check-reset-netlist
 	$(MAKE) check-scan-bad check-reset-bad check-reset-netlist-bad check-vt-bad check-drc-windows-bad
 	$(MAKE) netlist-run netlist-run-bad NETLIST_STAGE=$(CHECK_STAGE)
-	$(if $(filter final,$(CHECK_STAGE)),$(MAKE) tile-timed tile-timed-bad,@echo "checks: the timed run of the tile reads the routed tile and runs only with CHECK_STAGE=final")
+	$(if $(filter final,$(CHECK_STAGE)),$(MAKE) tile-timed tile-timed-bad tile-timed-scan tile-timed-scan-bad,@echo "checks: the timed run of the tile reads the routed tile and runs only with CHECK_STAGE=final")
 
 # Flat against abstract timing of the top
 # The top is read as routed (FLAT_STAGE=final), or from the database of a stage after the clock tree
