@@ -41,6 +41,27 @@ case for every expected reason``. Before the wires to the output ports were
 applied, the first run's annotation held 37,404 of the 37,440 wire delays,
 and the check was seen to reject that report line.
 
+Scan shift
+----------
+
+``make tile-timed-scan tile-timed-scan-bad THREADS=1`` took 37 s at commit
+bf6ef0e, with the same SDF files written again from the functional
+constraints. At SS and at FF the shift bench of ``check-scan`` shifted 602
+times through the 4 chains and 2,008 flops at 100 MHz with ``scan_en`` at 1,
+compared 32,532 values, all of them right, and no timing check failed:
+``PASS: timed scan shift ss of the routed tile`` and ``PASS: timed scan
+shift ff of the routed tile``. The FF run is the one that holds the
+chains' hold: every flop's scan input changes from its neighbour's output
+shortly after the clock edge, with the early delays of the clock tree and
+the wires.
+
+In the bad case the clock wire of ``a_e1[7]`` (chain 0, flop 1) took 600 ps
+at FF. The flop then took its neighbour's new bit at the same edge, and
+3,975 of the 32,532 values were wrong, so the target printed ``PASS:
+timed_scan_bad: the check rejects its bad case for every expected reason``.
+No timing check failed there: the late edge comes well after the new bit,
+not inside the hold window.
+
 Clock period at SS
 ------------------
 
@@ -83,8 +104,9 @@ measure of slack; sign-off's timing is.
 What was not run
 ----------------
 
-Hold at the tile's inputs (the minimum budget of 0 ps), the scan mode, TT,
-other seeds and the bench's full 300,000 cycles were not run. The top and
+Hold at the tile's inputs (the minimum budget of 0 ps), ``scan_in``
+against its budgets, the capture cycles of scan, TT, other seeds and the
+bench's full 300,000 cycles were not run. The top and
 the whole array were not timed: the top-level testbench drives and reads
 its pins 0.25 ns after each clock edge, before the top's clock tree has
 clocked its registers. Which 2,008 pairs of setup and hold limits the

@@ -110,7 +110,9 @@ What the sign-off runs and the project's checks leave out:
   Only the tile is simulated with delays: `make tile-timed` runs the tile
   testbench on the routed tile with its extracted delays at SS and FF, with
   the pins at the port budgets and the cells' timing checks on, and passed
-  at both corners (20,000 cycles each, runs/timed_run_1.rst). It is no
+  at both corners (20,000 cycles each, runs/timed_run_1.rst); `make
+  tile-timed-scan` shifts all four chains with the same delays and passed
+  at both corners too. It is no
   timing sign-off: it reads the tile's worst path 73 to 86 ps shorter than
   static timing does, times no input hold, and the top-level testbench
   drives and reads its pins too soon after the clock edge for a timed run
@@ -207,6 +209,7 @@ Single stages:
     make handoff-readback              # read every hand-off view back
     make netlist-run                   # every run of the bench list on the routed netlists
     make tile-timed tile-timed-bad     # tile testbench on the routed tile with its delays, and at 800 ps
+    make tile-timed-scan tile-timed-scan-bad  # scan shift of the routed tile with its delays, and a late clock
     make hold-classes DESIGN=siegenite_tc   # hold paths and buffers by class
     make checks                        # own scan, reset and SLVT checks
     make model-check                   # numerics model against the directed cases
