@@ -301,3 +301,110 @@ draws of the section before. The map, north at the top, with
    ###.#####.#..#.######.#.###.##
    ############.#####.#.#########
    #######.######################
+
+Top, more draws on the rebuilt GDS
+----------------------------------
+
+Ten more draws ran on the same GDS (sha256 starting ``be2b40a45a2fbc12``),
+in two rounds of five, each ``signoff run signoff/siegenite_tc.toml --only
+drc --seed N -j 3 --out build/signoff/top_drc_sN`` at low priority, five
+side by side on the 15 cores, beside the timed runs of run record "Timed
+run of the routed tile" in the first round and screening draws in the
+second. The seeds of both rounds came from the screening of the section
+before. Each draw ran to its end and passed the deck (``PASS drc 3 of 3
+items``), with its markers in the 15 rules that stock blocks also break,
+which are not judged; its copies of the layout and routing were deleted
+once it ended, and its clips kept for the count:
+
+=====  =====  ============  ==========
+seed   round  deck time     markers
+=====  =====  ============  ==========
+72     1      5,202 s       194,841
+67     1      5,268 s       197,038
+38     1      5,284 s       198,508
+53     1      5,185 s       195,137
+69     1      5,316 s       199,535
+77     2      5,480 s       200,978
+47     2      5,371 s       196,083
+48     2      5,605 s       198,476
+49     2      5,392 s       199,724
+56     2      5,563 s       199,284
+=====  =====  ============  ==========
+
+``scripts/drc_windows.py`` counted each round from the map of the one
+before: ``--earlier-map runs/drc_windows_top_3.txt --write-map
+runs/drc_windows_top_4.txt`` for the first, and ``--earlier-map
+runs/drc_windows_top_4.txt --write-map runs/drc_windows_top_5.txt`` for
+the second::
+
+   drc_windows: runs/drc_windows_top_3.txt: 975 windows checked by earlier runs, union 975
+   drc_windows: build/signoff/top_drc_s72: 216 windows, 10 not in an earlier run, union 985
+   drc_windows: build/signoff/top_drc_s67: 216 windows, 9 not in an earlier run, union 994
+   drc_windows: build/signoff/top_drc_s38: 216 windows, 8 not in an earlier run, union 1002
+   drc_windows: build/signoff/top_drc_s53: 216 windows, 7 not in an earlier run, union 1009
+   drc_windows: build/signoff/top_drc_s69: 216 windows, 7 not in an earlier run, union 1016
+   drc_windows: union 1016 of 1080 windows
+   drc_windows: channel: 197 of 208 windows checked
+   drc_windows: margin: 113 of 116 windows checked
+   drc_windows: over a tile: 526 of 576 windows checked
+   drc_windows: spine: 180 of 180 windows checked
+
+   drc_windows: runs/drc_windows_top_4.txt: 1016 windows checked by earlier runs, union 1016
+   drc_windows: build/signoff/top_drc_s77: 216 windows, 5 not in an earlier run, union 1021
+   drc_windows: build/signoff/top_drc_s47: 216 windows, 4 not in an earlier run, union 1025
+   drc_windows: build/signoff/top_drc_s48: 216 windows, 4 not in an earlier run, union 1029
+   drc_windows: build/signoff/top_drc_s49: 216 windows, 4 not in an earlier run, union 1033
+   drc_windows: build/signoff/top_drc_s56: 216 windows, 3 not in an earlier run, union 1036
+   drc_windows: union 1036 of 1080 windows
+   drc_windows: channel: 199 of 208 windows checked
+   drc_windows: margin: 114 of 116 windows checked
+   drc_windows: over a tile: 543 of 576 windows checked
+   drc_windows: spine: 180 of 180 windows checked
+
+1,036 of the top's 1,080 windows have now been checked: all 180 of the
+spine's, 199 of the 208 in the channels, 114 of the 116 at the margins and
+543 of the 576 over the tiles. The other 44 windows of the top have not
+been checked: 9 in the channels, 2 at the margins and 33 over the tiles,
+whose layout below M7 is the tile's own, which the tile's draws cover in
+full. The draws added 3 to 10 windows each. For the next round, screening
+draws of seeds 78 to 93 on one thread, each stopped once its 216 clips
+were written and none counted, would each add 0 to 4 windows to these
+1,036. The map, north at the top, with ``#`` for a checked window, is
+``runs/drc_windows_top_5.txt``::
+
+   ##############################
+   ###.##########################
+   ##.#.##############..#########
+   ####.########.#####.##########
+   #######.######################
+   #.############.###############
+   ################.############.
+   ##############################
+   ############################.#
+   ##############################
+   #.############################
+   #################.############
+   ##.###############.########.##
+   ##################..##########
+   ############.#################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ####.##.######.###############
+   ##############################
+   ########.#######.#############
+   ############.#############.###
+   #############################.
+   ##########################.#.#
+   #######.######################
+   ##############################
+   ##############################
+   ##############################
+   ####.#########################
+   ##.###########.#######.#######
+   #########.#..#.########.###.##
+   ##################.###########
+   ##############################
