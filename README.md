@@ -183,7 +183,9 @@ signoff`. The function checks of both levels run beside the layout steps,
 and CI took 22 minutes from a clean clone with an empty home folder
 (1,321 s, beside the release run and DRC draws; runs/release_1_1.rst).
 From a clean clone of commit 1393d03 it took 14 minutes, 839 s of them in
-`make ci`, beside four DRC draws (runs/ci_clean_2.rst).
+`make ci`, beside four DRC draws (runs/ci_clean_2.rst), and from one of
+commit 3287468, which adds the timed runs of the tile to the routed checks,
+13 minutes, 754 s of them in `make ci` (runs/ci_clean_3.rst).
 
 `make signoff` rebuilds every level from a clean checkout, writes the
 hand-off views and reads them back, runs the whole sign-off command on the
