@@ -6,7 +6,8 @@ netlist and the sign-off command. The project's own checks below cover what
 these leave open: the scan chains as the layout stitched them, the block's
 behaviour from an unknown power-up state, the share of SLVT cells in each
 partition, the top's flat timing against its timing with the tile views,
-and the latency and skew of the clock trees. Each check is a make target,
+the latency and skew of the clock trees, and the routed tile's function and
+scan shift with its extracted delays. Each check is a make target,
 writes into ``build/checks/`` and has a bad case under ``tests/cases/``
 that it must reject. ``tools/README.rst`` names the simulator.
 
