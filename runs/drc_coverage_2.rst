@@ -305,13 +305,13 @@ draws of the section before. The map, north at the top, with
 Top, more draws on the rebuilt GDS
 ----------------------------------
 
-Ten more draws ran on the same GDS (sha256 starting ``be2b40a45a2fbc12``),
-in two rounds of five, each ``signoff run signoff/siegenite_tc.toml --only
+Fifteen more draws ran on the same GDS (sha256 starting
+``be2b40a45a2fbc12``), in three rounds of five, each ``signoff run signoff/siegenite_tc.toml --only
 drc --seed N -j 3 --out build/signoff/top_drc_sN`` at low priority, five
 side by side on the 15 cores, beside the timed runs of run record "Timed
 run of the routed tile" in the first round and screening draws in the
-second. The seeds of both rounds came from the screening of the section
-before. Each draw ran to its end and passed the deck (``PASS drc 3 of 3
+second. The seeds of these two rounds came from the screening of the
+section before, and the third round's from the screening below. Each draw ran to its end and passed the deck (``PASS drc 3 of 3
 items``), with its markers in the 15 rules that stock blocks also break,
 which are not judged; its copies of the layout and routing were deleted
 once it ended, and its clips kept for the count:
@@ -406,5 +406,83 @@ were written and none counted, would each add 0 to 4 windows to these
    ####.#########################
    ##.###########.#######.#######
    #########.#..#.########.###.##
+   ##################.###########
+   ##############################
+
+A third round of five ran from the screening's best seeds, chosen in turn
+for the windows that each would add to those of the seeds before it: 88,
+92, 90 and 93 side by side with the CI run of run record "CI from a clean
+clone with the timed runs", and 83 once that had ended. Each ran to its end
+and passed the deck:
+
+=====  =====  ============  ==========
+seed   round  deck time     markers
+=====  =====  ============  ==========
+88     3      4,902 s       197,749
+92     3      4,884 s       195,026
+90     3      4,898 s       197,740
+93     3      4,920 s       201,579
+83     3      4,190 s       203,485
+=====  =====  ============  ==========
+
+``scripts/drc_windows.py --earlier-map runs/drc_windows_top_5.txt
+--write-map runs/drc_windows_top_6.txt`` counted them::
+
+   drc_windows: runs/drc_windows_top_5.txt: 1036 windows checked by earlier runs, union 1036
+   drc_windows: build/signoff/top_drc_s88: 216 windows, 4 not in an earlier run, union 1040
+   drc_windows: build/signoff/top_drc_s92: 216 windows, 4 not in an earlier run, union 1044
+   drc_windows: build/signoff/top_drc_s90: 216 windows, 3 not in an earlier run, union 1047
+   drc_windows: build/signoff/top_drc_s93: 216 windows, 3 not in an earlier run, union 1050
+   drc_windows: build/signoff/top_drc_s83: 216 windows, 2 not in an earlier run, union 1052
+   drc_windows: union 1052 of 1080 windows
+   drc_windows: channel: 203 of 208 windows checked
+   drc_windows: margin: 114 of 116 windows checked
+   drc_windows: over a tile: 555 of 576 windows checked
+   drc_windows: spine: 180 of 180 windows checked
+
+1,052 of the top's 1,080 windows have now been checked: all 180 of the
+spine's, 203 of the 208 in the channels, 114 of the 116 at the margins and
+555 of the 576 over the tiles. Each draw added the windows that its
+screening draw had shown. The other 28 windows of the top have not been
+checked: 5 in the channels, 2 at the margins and 21 over the tiles, whose
+layout below M7 is the tile's own, which the tile's draws cover in full.
+Sign-off favours the windows with the most wires, which is the likely
+reason that these were not drawn; their wires were not counted. The map, north at the top, with ``#`` for a
+checked window, is ``runs/drc_windows_top_6.txt``::
+
+   ##############################
+   ###.##########################
+   ##.################..#########
+   ####.##############.##########
+   #######.######################
+   #.############.###############
+   ################.############.
+   ##############################
+   ##############################
+   ##############################
+   #.############################
+   #################.############
+   ##################.###########
+   ##################..##########
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ####.#########.###############
+   ##############################
+   ########.#######.#############
+   ##############################
+   #############################.
+   ##########################.###
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ##############################
+   ######################.#######
+   ###########.##.########.###.##
    ##################.###########
    ##############################

@@ -155,8 +155,8 @@ to 975 of 1,080 (all 180 in the spine, 193 of 208 in the channels, 108 of
 remain unchecked. Run record "DRC windows of release 1.1", section "Top,
 draws on the rebuilt GDS", has them.
 
-Ten more draws on that GDS, each of which passed the deck, raised the count
-to 1,036 of 1,080 (all 180 in the spine, 199 of 208 in the channels, 114 of
-116 at the margins and 543 of 576 over the tiles). 44 windows of the top
-remain unchecked. Run record "DRC windows of release 1.1", section "Top,
+Fifteen more draws on that GDS, each of which passed the deck, raised the
+count to 1,052 of 1,080 (all 180 in the spine, 203 of 208 in the channels,
+114 of 116 at the margins and 555 of 576 over the tiles). 28 windows of the
+top remain unchecked. Run record "DRC windows of release 1.1", section "Top,
 more draws on the rebuilt GDS", has them.

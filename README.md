@@ -76,14 +76,14 @@ What the sign-off runs and the project's checks leave out:
 
 - The DRC deck runs on a drawn sample of windows in each run. On release
   1.1's layouts every one of the tile's 49 windows has been checked, over
-  the tile's whole run and nine more draws. Thirty-eight draws of the top
+  the tile's whole run and nine more draws. Forty-three draws of the top
   (the whole run's, seed 5, twelve more after the release run, and
-  twenty-four on the same GDS built again byte for byte) have checked 1,036
-  of its 1,080 windows: all 180 in the spine, 199 of 208 in the channels,
-  114 of 116 at the margins and 543 of 576 over the tiles, whose own layout
-  the tile's draws cover. Each draw passed the deck. The other 44 windows
+  twenty-nine on the same GDS built again byte for byte) have checked 1,052
+  of its 1,080 windows: all 180 in the spine, 203 of 208 in the channels,
+  114 of 116 at the margins and 555 of 576 over the tiles, whose own layout
+  the tile's draws cover. Each draw passed the deck. The other 28 windows
   of the top have not been checked; the map of the checked ones is
-  runs/drc_windows_top_5.txt, and the draws are in runs/drc_coverage_2.rst.
+  runs/drc_windows_top_6.txt, and the draws are in runs/drc_coverage_2.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
