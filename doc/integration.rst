@@ -155,8 +155,10 @@ Resets
 Assert both resets at power-up with both clocks running. ``core_rst_n`` can
 be asserted and released at any time, asynchronously. It passes a two-flop
 synchronizer, and a pulse must cover two ``core_clk`` edges. The first pulse
-after power-up must cover eight edges or more, so that the count of
-completed sets starts from a known state. The ports stay closed (ready low)
+after power-up must cover eight edges or more, and also four ``fab_clk``
+cycles plus three ``core_clk`` edges from the first edge that samples it
+low (nineteen edges with ``fab_clk`` at a quarter of ``core_clk``), so that
+the count of completed sets starts from a known state. The ports stay closed (ready low)
 until six edges after the release, and STATUS.CORE_IN_RESET shows the core's
 state to software.
 

@@ -138,8 +138,9 @@ write replaces it, so only the newest value is sent. Let ``en`` be ENABLE as
 seen by the core, up to three core cycles after the value is sent. Each value
 sent is seen by the core for at least three core cycles.
 
-* While ``en`` is 1 and the core is out of reset, a port's ready reflects
-  only its buffer space.
+* While ``en`` is 1 and the core is out of reset, a port's ready is high
+  exactly while its two-entry buffer holds fewer than two words; a word
+  leaves the buffer when its beat is issued (specification, Flow control).
 * While ``en`` is 0, a port accepts a word only if the word belongs to a
   set that has started, on that port or on the other one. So a port that
   has accepted part of a set accepts the rest of it, and a port that lags
@@ -166,10 +167,12 @@ edges (Q >= P + 2).
   dropped.
 * If ENABLE is set, ``a_ready`` and ``b_ready`` rise at edge Q + 6, and a
   word offered in the cycle after Q + 6 is accepted at Q + 7. The first
-  word accepted starts a new set with the STEPS value held by the
-  registers.
-* CORE_IN_RESET reads 1 from three fab cycles after P + 2 until up to three
-  fab cycles after Q + 6.
+  word accepted starts a new set with the STEPS value handed to the core
+  with the last rise of ENABLE that the registers sent.
+* CORE_IN_RESET reads 1 from three fab cycles after P + 2 through edge
+  Q + 6, and 0 from three fab cycles after Q + 6.
+* ``res_data`` is 0 from edge P + 2 until the first result beat after the
+  reset.
 * A core reset clears NAN_RESULT and INF_RESULT, which read 0 from four
   fab cycles after P + 2. JOBS keeps its value and counts no set for the
   reset.
@@ -187,9 +190,11 @@ applies. The registers reset at every edge that samples it low.
 * The registers hold their reset values at F. A transfer whose address
   phase ends at F completes normally: a write takes effect, and a read
   returns the reset value (or the core's status).
-* ENABLE falls to 0 and is sent like a write of ENABLE = 0, so the core
-  completes its last started set as after such a write. The streams are not
-  otherwise disturbed.
+* ENABLE falls to 0 at the first edge that samples ``fab_rst_n`` low,
+  without waiting for an echo, and the core sees the 0 within three core
+  cycles of that edge. From F the 0 is sent like a CTRL write, so a CTRL
+  write at F waits for its echo. The core completes its last started set as
+  after a write of ENABLE = 0. The streams are not otherwise disturbed.
 * JOBS reads 0 at F and counts the sets that complete after F. A set that
   completed within three fab cycles before F may or may not be counted,
   because its count can still be in the synchronizer.
@@ -258,9 +263,10 @@ STATUS.BUSY
   set that the value let start, so BUSY reads 1 from the data phase after a
   write of ENABLE = 1 until the last started set is complete and the core
   has seen ENABLE = 0, at any ratio of the two clocks. The echo takes at
-  least four core cycles and one fab cycle, and BUSY reads 0 within twelve
-  fab cycles and twelve core cycles after the latest of these: the last CTRL
-  write, the last fab reset, the completion of the last started set.
+  least four core cycles plus one fab cycle, and BUSY reads 0 within twelve
+  fab cycles plus twelve core cycles after the latest of these: the last
+  CTRL write, the last fab reset, the completion of the last started set,
+  or edge P + 2 of a core reset, which drops any open set.
 
 STATUS.CORE_IN_RESET
   The core's reset state, seen through a synchronizer (see Core reset).
@@ -287,12 +293,14 @@ FLAGS
   Writing 1 to a bit requests its clear. From the data phase of that write
   on, the bit reads 0 until the clear has reached the core and an event
   after it sets the flag again. A clear reaches the core within three fab
-  cycles and three core cycles of the write. Each write adds its bits to the pending
-  clears, and pending clears are sent to the core until acknowledged, so
-  two writes in successive transfers clear both flags. An event that the
-  core sees in the same cycle as the clear, or later, leaves the flag set;
-  an earlier event is cleared with it. A core reset clears both flags. A
-  fab reset drops pending clears and leaves the flags as they are.
+  cycles plus three core cycles of the write, or four fab cycles plus six
+  core cycles if an earlier clear is still unacknowledged when the write
+  ends. Each write adds its bits to the pending clears, and pending clears
+  are sent to the core until acknowledged, so two writes in successive
+  transfers clear both flags. An event that the core sees in the same cycle
+  as the clear, or later, leaves the flag set; an earlier event is cleared
+  with it. A core reset clears both flags. A fab reset drops pending clears
+  and leaves the flags as they are.
 
 Ordering at one register or resource
 ------------------------------------

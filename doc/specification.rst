@@ -416,13 +416,19 @@ captures STEPS again if ENABLE is still set.
 synchronously to ``fab_clk``. It is timed like the other AHB inputs and used
 without a synchronizer, so the registers leave reset at the first
 ``fab_clk`` edge that samples it high. A fab reset alone clears the
-registers, the pending clears and JOBS. ENABLE falls, and the core ends its
-last started set as for a write of ENABLE = 0.
+registers, the pending clears and JOBS. ENABLE falls to 0 at the first edge
+that samples ``fab_rst_n`` low, without waiting for an echo, and the core
+sees the 0 within three core cycles of that edge. From the release the 0 is
+sent like a CTRL write, so a CTRL write at the release edge waits for its
+echo. The core ends its last started set as for a write of ENABLE = 0.
 
 The set-completed toggle is not cleared by a short core reset, so no reset
 of either domain adds or loses a count of a completed set. It is cleared
-only when the core reset lasts eight core cycles or more, which defines it
-at power-up, and the fab side ignores it while CORE_IN_RESET is seen. The
+only when the core reset lasts eight core cycles or more and also four fab
+cycles plus three core cycles from the first edge that samples it low
+(nineteen edges with ``fab_clk`` at a quarter of ``core_clk``), which
+defines it at power-up, and the fab side ignores it while CORE_IN_RESET is
+seen. The
 fab side stops counting two fab cycles after CORE_IN_RESET arrives through
 its synchronizer and sends that state back through a synchronizer. The core
 clears the toggle only once it sees it, so the clear is never counted,

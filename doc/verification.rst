@@ -438,7 +438,7 @@ power, and the estimate counts the top's own cells only.
 The register block testbench holds the core's set and flag inputs at 0,
 so it covers no open set, JOBS or FLAGS, and no reset in the middle of a
 sequence. These are left to the top-level bench. It takes the echo to
-need at most six core cycles and three fab cycles, a figure that the
+need at most six core cycles plus three fab cycles, a figure that the
 interface document does not state.
 
 The SLVT count reads cell names only. It does not weigh cells by area or
