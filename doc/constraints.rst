@@ -106,8 +106,10 @@ latencies that the register map gives.
 reset synchronizer is held to 1111 ps from the pin in the same way, and its
 hold check is removed. The timer lists the port as missing an input delay
 and the synchronizer's first stage as unconstrained, although the path is
-timed in the path delay group. ``fab_rst_n`` is released synchronously, so
-it is a clocked AHB input.
+timed in the path delay group. ``fab_rst_n`` may be asserted
+asynchronously and must be released synchronously to ``fab_clk``, so it is
+a clocked AHB input whose delay times the release. Its assertion is not
+timed: the registers tolerate it at any edge (specification, Resets).
 
 No clock group and no full false path is used. No exception lies inside one
 clock.

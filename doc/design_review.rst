@@ -6,6 +6,8 @@ Each finding below came with a failing case worked through the plan, and the
 plan was changed. A later reading of the plan added the cases S1 to S4, and a
 reading of the finished block against other clock ratios added S5 to S7,
 and the register block testbench written for S7 added S8.
+Two faults found in the register block after release 1.1 added S9 and
+S10, and working out their fix added S11, which stays open.
 The tile's pipeline change of release 1.1 was read against the
 specification and the change alone, and added P1 to P3. That reading worked
 the new largest-exponent rule, the alignment, the held carry-save bits and
@@ -204,6 +206,60 @@ and its result at the commit that this table belongs to.
        any of 84 runs, at every ratio, and the core kept the first STEPS
        value in each. With idle gaps that let the echo return, the second
        rise came in 156 of 168 runs and carried the second value. Passed.
+   * - S9
+     - NAN_RESULT and INF_RESULT set, and a result beat with a NaN and an
+       infinite lane held at the port. FLAGS = 3 is written, its data phase
+       ending at W, and the beat moves once the clear has reached the core.
+       A fab reset of four to six edges, first sampled low two to five fab
+       cycles after W, sets the clear request to the acknowledge seen so far
+       while the core's acknowledge is still on its way, so the core takes
+       a new request and clears again with the old mask. FLAGS reads 2, 1
+       or 0 instead of 3, at 900 MHz and at other ratios.
+     - high
+     - No reset changes a request toggle in a way that the other side has
+       not acknowledged (specification, Resets): the CTRL and FLAGS request
+       toggles keep their values through a fab reset, and a core reset
+       makes the clear acknowledge follow its request.
+     - Register block testbench (``make regs-bench``, seed 1), FLAGS clear
+       then fab reset at ``core_clk`` 900 MHz and 1.6 GHz, three phases
+       each, the reset starting one to eight fab cycles after W and lasting
+       four to six edges: all 144 cases read 3 then 2. The block before the
+       fix failed 60 of the 144, and a faulty copy with the old reset
+       assignment fails the bench (``make regs-bench-bad``). Passed.
+   * - S10
+     - The last ENABLE rise handed STEPS = 1 to the core, and software
+       writes STEPS = 0x0100 and then CTRL = 1. ``fab_rst_n``, which
+       AHB-Lite lets the system assert asynchronously, falls inside the
+       setup and hold window of the edge that ends the CTRL write's data
+       phase. The pin was part of the load enable of the STEPS transfer
+       register and of the clear mask, so some bits can load while others
+       keep their value, and ENABLE can rise with a STEPS value that was
+       never written (0x0000 is possible). A clear mask can tear the same
+       way.
+     - high
+     - Both registers load on decisions taken from registers alone, so at
+       any edge each loads all bits or none; the load and the ENABLE rise
+       come from the same decision. The documents say that ``fab_rst_n``
+       may be asserted asynchronously and must be released synchronously.
+     - No failing test: a zero-delay simulation cannot show a torn load.
+       The reasoning is in the specification (Resets). The register block
+       testbench, the top-level bench and the reset check pass on the
+       changed block.
+   * - S11
+     - A CTRL value or FLAGS clear is sent less than one round trip of its
+       acknowledge before a fab reset, and the fab side sees CORE_IN_RESET
+       at the reset's second edge or later. The reset then sets the request
+       toggle to 0 under the request in flight, to define the toggles at
+       power-up. A late acknowledge of the earlier request can be taken
+       for that of one sent after the release, for up to one round trip,
+       so that BUSY reads 0 too early, a CTRL value is sent before the core
+       has seen the last one for three cycles, or a cleared FLAGS bit reads
+       back before its clear has reached the core.
+     - low
+     - Open. The four-state reset check needs the toggles set by a reset,
+       and this is the narrowest reset found that the core's acknowledge
+       follows.
+     - Not tested; found by reasoning.
    * - P1
      - After the tile's pipeline change, the specification's size table
        gives 2,721 flops a tile against about 2,007 in the new RTL, and the

@@ -162,13 +162,17 @@ the count of completed sets starts from a known state. The ports stay closed (re
 until six edges after the release, and STATUS.CORE_IN_RESET shows the core's
 state to software.
 
-``fab_rst_n`` is the AHB-Lite HRESETn: you must release it synchronously to
-``fab_clk``, and it is timed like the other AHB inputs. It clears ENABLE, and
-the core finishes its last started set. In a simulation that starts from
-unknown values, hold it low with ``core_clk`` running for at least four fab
-cycles and six core cycles, so that the CTRL request and its echo are known
-when it is released. Either reset can be applied alone while the other
-domain runs.
+``fab_rst_n`` is the AHB-Lite HRESETn: you may assert it at any time,
+asynchronously, and must release it synchronously to ``fab_clk``; its
+release is timed like the other AHB inputs. It clears ENABLE, and the core
+finishes its last started set. In a simulation that starts from unknown
+values, hold both resets low from the start with both clocks running, keep
+``fab_rst_n`` low for at least two ``fab_clk`` edges after STATUS.CORE_IN_RESET
+would first read 1 (three fab cycles after edge P + 2 of the core reset),
+and keep ``core_rst_n`` low for at least three ``core_clk`` cycles after
+the second of those edges, so that the request toggles, the core's
+acknowledge and the CTRL echo are known. Either reset can be applied alone
+while the other domain runs.
 
 Ports and timing
 ----------------

@@ -180,8 +180,9 @@ edges (Q >= P + 2).
 Fab reset
 ~~~~~~~~~
 
-``fab_rst_n`` is released synchronously to ``fab_clk``. Let F be the first
-``fab_clk`` edge that samples it high. The pulse must cover at least four
+``fab_rst_n`` may be asserted at any time, asynchronously, and must be
+released synchronously to ``fab_clk``. Let F be the first ``fab_clk`` edge
+that samples it high. The pulse must cover at least four
 ``fab_clk`` edges, the shortest fab reset that the top-level testbench
 applies. The registers reset at every edge that samples it low.
 
@@ -193,14 +194,25 @@ applies. The registers reset at every edge that samples it low.
 * ENABLE falls to 0 at the first edge that samples ``fab_rst_n`` low,
   without waiting for an echo, and the core sees the 0 within three core
   cycles of that edge. From F the 0 is sent like a CTRL write, so a CTRL
-  write at F waits for its echo. The core completes its last started set as
-  after a write of ENABLE = 0. The streams are not otherwise disturbed.
+  write at F waits for its echo. While STATUS.CORE_IN_RESET reads 1 the 0
+  waits instead, and a CTRL write replaces it. The core completes its last
+  started set as after a write of ENABLE = 0. The streams are not otherwise
+  disturbed.
+* A CTRL value or FLAGS clear already sent to the core completes: the
+  reset drops no request that is in flight and repeats none that the core
+  has taken. The exception is a reset during which STATUS.CORE_IN_RESET
+  reads 1: a request sent less than one round trip of its acknowledge
+  before it can be taken back, and for up to one round trip after F a
+  late acknowledge can end the wait of a later request early (document
+  "Design review", S11).
 * JOBS reads 0 at F and counts the sets that complete after F. A set that
   completed within three fab cycles before F may or may not be counted,
   because its count can still be in the synchronizer.
 * An ENABLE = 1 write whose value a fab reset clears in the next fab cycle
-  may or may not be seen by the core. If it is seen, any set that it lets
-  start completes as above.
+  may or may not be seen by the core. If it is seen, the core takes the
+  STEPS value that the write handed over, and any set that it lets start
+  completes as above. The same holds for a reset asserted asynchronously
+  at the edge that ends the write's data phase.
 
 AHB-Lite slave
 --------------
@@ -266,7 +278,9 @@ STATUS.BUSY
   least four core cycles plus one fab cycle, and BUSY reads 0 within twelve
   fab cycles plus twelve core cycles after the latest of these: the last
   CTRL write, the last fab reset, the completion of the last started set,
-  or edge P + 2 of a core reset, which drops any open set.
+  or edge P + 2 of a core reset, which drops any open set. A fab reset
+  whose ENABLE = 0 waits while STATUS.CORE_IN_RESET reads 1 (Fab reset)
+  counts from edge Q + 6 of that core reset instead.
 
 STATUS.CORE_IN_RESET
   The core's reset state, seen through a synchronizer (see Core reset).
@@ -299,8 +313,9 @@ FLAGS
   are sent to the core until acknowledged, so two writes in successive
   transfers clear both flags. An event that the core sees in the same cycle
   as the clear, or later, leaves the flag set; an earlier event is cleared
-  with it. A core reset clears both flags. A fab reset drops pending clears
-  and leaves the flags as they are.
+  with it. A core reset clears both flags. A fab reset drops pending clears,
+  lets a clear already sent complete, and leaves the flags as they are
+  otherwise.
 
 Ordering at one register or resource
 ------------------------------------

@@ -412,15 +412,38 @@ every word and result in flight. The AHB-Lite registers stay usable, STATUS
 shows CORE_IN_RESET, and JOBS keeps its value. After release the core
 captures STEPS again if ENABLE is still set.
 
-``fab_rst_n`` is the AHB-Lite HRESETn, which the system deasserts
-synchronously to ``fab_clk``. It is timed like the other AHB inputs and used
-without a synchronizer, so the registers leave reset at the first
-``fab_clk`` edge that samples it high. A fab reset alone clears the
+``fab_rst_n`` is the AHB-Lite HRESETn, which the system may assert at any
+time, asynchronously, and must deassert synchronously to ``fab_clk``. Its
+release is timed like the other AHB inputs and it is used without a
+synchronizer, so the registers leave reset at the first ``fab_clk`` edge
+that samples it high. An assertion inside a flop's setup and hold window
+can reach flops on either side of that edge, so no held crossing value
+loads through the pin: the STEPS transfer register and the clear mask load
+on decisions taken from registers alone, and at such an edge each loads
+wholly or not at all. An ENABLE rise that the core sees therefore carries a
+STEPS value that was written. A fab reset alone clears the
 registers, the pending clears and JOBS. ENABLE falls to 0 at the first edge
 that samples ``fab_rst_n`` low, without waiting for an echo, and the core
 sees the 0 within three core cycles of that edge. From the release the 0 is
 sent like a CTRL write, so a CTRL write at the release edge waits for its
-echo. The core ends its last started set as for a write of ENABLE = 0.
+echo; while CORE_IN_RESET is seen, the 0 waits until the core leaves reset,
+and a CTRL write replaces it. The core ends its last started set as for a
+write of ENABLE = 0.
+
+The CTRL and FLAGS request toggles keep their values through a fab reset,
+so a request in flight completes and one that the core has taken is not
+repeated. A core reset clears the flags and makes the clear
+acknowledge follow its request, so that it neither drops nor repeats a
+clear, and the CTRL echo has no reset. Both request toggles are set to 0
+only at the second and later edges of a fab reset at which the fab side
+sees CORE_IN_RESET, while the core's acknowledge and echo follow them; this
+defines them at power-up. Where CORE_IN_RESET is still seen after the core
+has left reset, a clear request made this way reaches the core before the
+first result beat after the reset can move, while the ``fab_clk`` period is
+at most four ``core_clk`` periods, so it clears nothing. A request sent
+less than one round trip of its acknowledge before such a reset can be
+taken back before the acknowledge arrives, and that acknowledge can then be
+taken for the next one's (document "Design review", S11, open).
 
 The set-completed toggle is not cleared by a short core reset, so no reset
 of either domain adds or loses a count of a completed set. It is cleared

@@ -373,10 +373,17 @@ read-backs, and BUSY and CORE_IN_RESET against the interface document
 (Registers). An assertion on the block's registers holds the STEPS
 transfer register from the ENABLE rise to the core's capture, because a
 zero-delay run captures the old value even where a reload lands on the
-capture edge. ``make regs-bench-bad`` runs it on 17 faulty copies of the
-block, each with the messages that it must print, among them the transfer
-register loading on every STEPS write and on every ENABLE = 1 write
-without waiting for the echo.
+capture edge. It then sets both flags and, at ``core_clk`` 900 MHz and
+1.6 GHz (four times ``fab_clk``), three phases each, clears them with a
+FLAGS write whose data phase ends at W, raises both flag events once more
+than three fab cycles plus three core cycles after W, and applies a fab
+reset of four to six edges whose first low edge comes one to eight fab
+cycles after W. Eight fab cycles after the release FLAGS must read 3, and
+after a clear of NAN_RESULT, 2. ``make regs-bench-bad`` runs it on 18
+faulty copies of the block, each with the messages that it must print,
+among them the transfer register loading on every STEPS write and on every
+ENABLE = 1 write without waiting for the echo, and a fab reset that sets
+the clear request to the acknowledge seen so far.
 
 Bad cases
 ---------
@@ -435,9 +442,13 @@ The power breakdown's clock and data split and the power estimate are the
 project's own computations, not sign-off figures. Neither counts glitch
 power, and the estimate counts the top's own cells only.
 
-The register block testbench holds the core's set and flag inputs at 0,
-so it covers no open set, JOBS or FLAGS, and no reset in the middle of a
-sequence. These are left to the top-level bench. It takes the echo to
+The register block testbench holds the core's set inputs at 0, so it
+covers no open set and no JOBS, and it drives the flag events only in the
+FLAGS cases. It applies no reset in the middle of a CTRL sequence and no
+core reset with a FLAGS clear. These are left to the top-level bench. A
+zero-delay run cannot show a fab reset asserted inside a flop's setup and
+hold window, so the rule that held crossing values load wholly or not at
+all rests on the specification's reasoning (Resets). It takes the echo to
 need at most six core cycles plus three fab cycles, a figure that the
 interface document does not state.
 

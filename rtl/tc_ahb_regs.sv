@@ -52,10 +52,13 @@ module tc_ahb_regs #(
   logic [15:0] steps_q;
   logic [15:0] steps_transfer_q;
   logic        ctrl_pending_q;
+  logic        ctrl_reset_pending_q;
   logic        ctrl_request_q;
   logic        ctrl_outstanding;
   logic        ctrl_send;
   logic        ctrl_value;
+  logic        ctrl_raise;
+  logic        requests_define;
   logic [15:0] jobs_q;
   logic        fab_run_q;
   logic        done_copy_q;
@@ -133,20 +136,28 @@ module tc_ahb_regs #(
   // Send CTRL to the core
   // One value is in flight at a time. A write while the core has not yet acknowledged the last one
   // waits, and only the newest value is sent, so ENABLE and STEPS never change while the core takes them.
+  // The ENABLE = 0 that a fab reset leaves pending waits while the core is seen in reset, where the
+  // core needs no echo to drop its sets; a write replaces it as any pending value.
   assign ctrl_outstanding = ctrl_request_q ^ ctrl_ack_sync;
-  assign ctrl_send = (write_ctrl || ctrl_pending_q) && !ctrl_outstanding;
+  assign ctrl_send = (write_ctrl || (ctrl_pending_q && !(ctrl_reset_pending_q && in_reset_sync))) && !ctrl_outstanding;
   assign ctrl_value = write_ctrl ? ahb_hwdata[0] : ctrl_q;
+  assign ctrl_raise = ctrl_send && ctrl_value && !enable_q;
+
+  // Define the request toggles
+  // Otherwise no reset changes a request toggle, so a request in flight completes and none is repeated.
+  // Both are set to 0 only at the second and later edges of a fab reset at which the core is seen in
+  // reset, where the core's acknowledge and echo follow them; this defines them at power-up.
+  assign requests_define = !fab_rst_n && !fab_run_q && in_reset_sync;
 
   // Write CTRL and STEPS
-  // A fab reset sends ENABLE = 0 like a write. The request toggle restarts from 0, and the core's echo
-  // follows it, so that both ends are defined once the reset has lasted one round trip.
+  // A fab reset leaves ENABLE = 0 pending, sent like a write from the release.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ctrl_q <= 1'b0;
       enable_q <= 1'b0;
       steps_q <= 16'd1;
       ctrl_pending_q <= 1'b1;
-      ctrl_request_q <= 1'b0;
+      ctrl_reset_pending_q <= 1'b1;
     end else begin
       if (write_ctrl) begin
         ctrl_q <= ahb_hwdata[0];
@@ -156,19 +167,30 @@ module tc_ahb_regs #(
       end
       if (ctrl_send) begin
         enable_q <= ctrl_value;
-        ctrl_request_q <= !ctrl_request_q;
         ctrl_pending_q <= 1'b0;
       end else if (write_ctrl) begin
         ctrl_pending_q <= 1'b1;
       end
+      if (ctrl_send || write_ctrl) begin
+        ctrl_reset_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (requests_define) begin
+      ctrl_request_q <= 1'b0;
+    end else if (fab_rst_n && ctrl_send) begin
+      ctrl_request_q <= !ctrl_request_q;
     end
   end
 
   // Hand STEPS to the core
   // This register has no reset and loads only when a send raises ENABLE, so it is stable whenever the
-  // core captures it.
+  // core captures it. The load decision comes from registers alone, not from the reset pin, so a fab
+  // reset asserted at any time loads all bits or none.
   always_ff @(posedge fab_clk) begin
-    if (fab_rst_n && ctrl_send && ctrl_value && !enable_q) begin
+    if (ctrl_raise) begin
       steps_transfer_q <= steps_q;
     end
   end
@@ -248,10 +270,8 @@ module tc_ahb_regs #(
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       clear_pending_q <= '0;
-      clear_request_q <= clear_ack_seen_q;
     end else begin
       if (clear_send) begin
-        clear_request_q <= !clear_request_q;
         clear_pending_q <= write_flags ? ahb_hwdata[1:0] : 2'd0;
       end else if (write_flags) begin
         clear_pending_q <= clear_pending_q | ahb_hwdata[1:0];
@@ -260,7 +280,17 @@ module tc_ahb_regs #(
   end
 
   always_ff @(posedge fab_clk) begin
-    if (fab_rst_n && clear_send) begin
+    if (requests_define) begin
+      clear_request_q <= 1'b0;
+    end else if (fab_rst_n && clear_send) begin
+      clear_request_q <= !clear_request_q;
+    end
+  end
+
+  // The mask loads from registers alone, so a fab reset asserted at any time loads all bits or none, and
+  // only while no clear is outstanding, when the core does not read it.
+  always_ff @(posedge fab_clk) begin
+    if (clear_send) begin
       clear_mask_q <= clear_pending_q;
     end
   end
@@ -299,7 +329,7 @@ module tc_ahb_regs #(
 
   tc_sync u_clear_request_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (clear_request_q),
     .sync_out (clear_request_sync)
   );
@@ -342,12 +372,14 @@ module tc_ahb_regs #(
   end
 
   // Hold the flags and take clears
+  // A core reset clears the flags and acknowledges whatever request it sees, so that it neither drops
+  // nor repeats one.
   assign clear_now = clear_request_sync ^ clear_ack_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       flags_q <= '0;
-      clear_ack_q <= 1'b0;
+      clear_ack_q <= clear_request_sync;
     end else begin
       if (clear_now) begin
         flags_q <= (flags_q & ~clear_mask_q) | {inf_event, nan_event};

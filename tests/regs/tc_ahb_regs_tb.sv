@@ -17,6 +17,16 @@ module tc_ahb_regs_tb;
   localparam logic [11:0] CtrlAddress   = 12'h004;
   localparam logic [11:0] StepsAddress  = 12'h008;
   localparam logic [11:0] StatusAddress = 12'h00C;
+  localparam logic [11:0] FlagsAddress  = 12'h014;
+
+  // FLAGS clear followed by a fab reset: core periods in ps (900 MHz, and four times fab_clk), the fab
+  // cycles from the end of the clear's data phase to the first edge that samples the reset low, and the
+  // reset's length in fab edges
+  localparam int FlagsPeriodCount = 2;
+  localparam int FlagsPeriodsPs[FlagsPeriodCount] = '{1111, 625};
+  localparam int FlagsResetAfterMax = 8;
+  localparam int FlagsResetEdgesMin = 4;
+  localparam int FlagsResetEdgesMax = 6;
 
   typedef enum int {
     BackToBack,
@@ -46,6 +56,7 @@ module tc_ahb_regs_tb;
   logic        done_clear_ok;
 
   // No set is ever started, so ACTIVE follows the core's ENABLE alone and BUSY has no set to wait for.
+  // The flag events are raised only by the FLAGS cases at the end.
   logic        set_start     = 1'b0;
   logic        set_done      = 1'b0;
   logic        done_toggle   = 1'b0;
@@ -315,9 +326,11 @@ module tc_ahb_regs_tb;
     int          idle;
   } transfer_t;
 
-  transfer_t queue[$];
-  int        steps_in_window;
-  int        enable_in_window;
+  transfer_t   queue[$];
+  int          steps_in_window;
+  int          enable_in_window;
+  real         last_write_time;
+  logic [31:0] flags_read_value;
 
   function automatic void add(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input int idle = 0);
@@ -387,6 +400,7 @@ module tc_ahb_regs_tb;
                                              last_ctrl_time));
         end
       end
+      FlagsAddress: flags_read_value = data;
       default: ;
     endcase
   endfunction
@@ -420,7 +434,10 @@ module tc_ahb_regs_tb;
       if (current_valid) begin
         check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
               $sformatf("transfer answered HREADYOUT %0b HRESP %0b at offset %03h", ahb_hreadyout, ahb_hresp, current.address));
-        if (current.write) apply_write(current, $realtime);
+        if (current.write) begin
+          apply_write(current, $realtime);
+          last_write_time = $realtime;
+        end
         else check_read(current, ahb_hrdata, data_start);
       end
 
@@ -579,6 +596,68 @@ module tc_ahb_regs_tb;
     check(enable_next === 1'b0, "core still sees ENABLE = 1 after BUSY has had time to fall");
   endtask
 
+  // FLAGS clear, then a fab reset
+  // Both flags are set and cleared by a write whose data phase ends at W. A result beat with a NaN and an
+  // infinite lane moves once the clear has reached the core, more than three fab cycles plus three core
+  // cycles after W, and sets both flags again. The fab reset, first sampled low reset_after fab edges
+  // after W, must neither drop those flags nor repeat the clear. FLAGS then reads 3, and after a clear of
+  // NAN_RESULT, 2.
+  task automatic pulse_flag_events();
+    @(posedge core_clk);
+    nan_event <= 1'b1;
+    inf_event <= 1'b1;
+    @(posedge core_clk);
+    nan_event <= 1'b0;
+    inf_event <= 1'b0;
+  endtask
+
+  task automatic flags_reset_case(input int reset_after, input int reset_edges, output logic [31:0] first,
+                                  output logic [31:0] second);
+    real beat_due;
+    pulse_flag_events();
+    repeat (6) @(posedge fab_clk);
+    add(1'b0, FlagsAddress, 32'd0);
+    run_transfers();
+    check(flags_read_value === 32'd3, $sformatf("FLAGS read %08h with both flag events seen, expected 3", flags_read_value));
+
+    add(1'b1, FlagsAddress, 32'd3);
+    run_transfers();
+    beat_due = last_write_time + 3.0 * FabPeriod + 3.0 * core_period;
+    fork
+      begin
+        while ($realtime <= beat_due) @(posedge core_clk);
+        pulse_flag_events();
+      end
+      begin
+        repeat (reset_after - 1) @(posedge fab_clk);
+        fab_rst_n <= 1'b0;
+        repeat (reset_edges) @(posedge fab_clk);
+        fab_rst_n <= 1'b1;
+        @(posedge fab_clk);
+        model_reset($realtime);
+      end
+    join
+
+    repeat (8) @(posedge fab_clk);
+    add(1'b0, FlagsAddress, 32'd0);
+    run_transfers();
+    first = flags_read_value;
+    add(1'b1, FlagsAddress, 32'd1);
+    run_transfers();
+    repeat (12) @(posedge fab_clk);
+    add(1'b0, FlagsAddress, 32'd0);
+    run_transfers();
+    second = flags_read_value;
+    check(first === 32'd3 && second === 32'd2,
+          $sformatf("FLAGS read after a FLAGS clear and a fab reset %0d fab cycles after it, %0d edges long, at core_clk %0.1f MHz: %0d, then %0d after clearing NAN_RESULT; expected 3, then 2",
+                    reset_after, reset_edges, 1.0e3 / core_period, first, second));
+
+    // Leave both flags clear for the next case
+    add(1'b1, FlagsAddress, 32'd3);
+    run_transfers();
+    repeat (12) @(posedge fab_clk);
+  endtask
+
   function automatic string variant_name(input variant_e variant);
     case (variant)
       BackToBack: return "back-to-back";
@@ -628,6 +707,29 @@ module tc_ahb_regs_tb;
                    (variant == IdleGaps) ? 2 * Repeats : Repeats, second_rises, steps_in_window - steps_before,
                    enable_in_window - enable_before, ignored_writes - ignored_before, checks, failed);
         end
+      end
+    end
+
+    // FLAGS clear and fab reset, swept over the reset's start and length
+    for (int ratio = 0; ratio < FlagsPeriodCount; ratio++) begin
+      for (int phase = 0; phase < PhaseCount; phase++) begin
+        int          cases;
+        int          right;
+        logic [31:0] first;
+        logic [31:0] second;
+        cases = 0;
+        right = 0;
+        phase_ps = below(FlagsPeriodsPs[ratio]);
+        restart(FlagsPeriodsPs[ratio], phase_ps);
+        for (int after = 1; after <= FlagsResetAfterMax; after++) begin
+          for (int edges = FlagsResetEdgesMin; edges <= FlagsResetEdgesMax; edges++) begin
+            flags_reset_case(after, edges, first, second);
+            cases++;
+            if (first === 32'd3 && second === 32'd2) right++;
+          end
+        end
+        $display("core_clk %6.1f MHz, phase %6.3f ns, FLAGS clear then fab reset: %0d cases, %0d read 3 then 2; %0d checks, %0d failed",
+                 1.0e6 / real'(FlagsPeriodsPs[ratio]), real'(phase_ps) / 1000.0, cases, right, checks, failed);
       end
     end
 
