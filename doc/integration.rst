@@ -50,7 +50,8 @@ constraints (5% early and late on cells and wires). The setup and hold arcs
 already include the macro's clock tree and derates, while the clock-to-output
 arcs take your derates. Timed that way, the scan ports of both levels came
 within 1.4 ps of the routed databases in the shift views at SS and FF (run
-handoff_readback_2). With ideal clocks, OpenSTA read the hold of the tile's
+handoff_readback_2, on release 1.1's views; the comparison was not repeated
+on release 1.2's top). With ideal clocks, OpenSTA read the hold of the tile's
 ``scan_in[3]`` 129.8 ps better than the routed database, so do not time
 hold that way.
 
@@ -61,7 +62,9 @@ corner's Liberty, loads the routed netlist with its SPEF and each mode's
 SDC, places the LEF abstract in OpenROAD and opens the GDS in KLayout. For
 the shift views it also fails unless every scan port has arcs to a clock
 and a clocked setup and hold path at the 10 ns period. In run
-handoff_readback_2 all 24 steps passed. The step that times the routed
+handoff_readback_2 all 24 steps passed, and on release 1.2's views too (run
+record "Register block reset repair: the top laid out again and signed
+off"). The step that times the routed
 netlist in shift mode still runs in OpenSTA, which leaves the flops behind
 clock gates unclocked there.
 
@@ -129,13 +132,13 @@ Clocks
 and the port budgets below count from their mean arrival. The insertion
 delays are those of the project's clock report on the routed layout, flat,
 with the derates taken off, over the top's registers and the tiles' pin
-registers (release 1.1's layouts, siegenite_tc_clock_3 and tc_tile_power_2):
+registers (release 1.2's layouts, siegenite_tc_regs_1 and tc_tile_power_2):
 
 ==============  ===================  ===================  =========
 clock           SS, min to max (ps)  FF, min to max (ps)  skew, SS
 ==============  ===================  ===================  =========
-``core_clk``    279.7 to 325.4       176.8 to 204.5       45.7 ps
-``fab_clk``     51.1 to 57.0         30.3 to 34.0         5.9 ps
+``core_clk``    274.1 to 327.2       169.8 to 197.7       53.1 ps
+``fab_clk``     53.8 to 59.6         32.1 to 35.4         5.8 ps
 tile's own      118.8 to 136.0       71.0 to 80.9         17.2 ps
 ==============  ===================  ===================  =========
 
@@ -144,8 +147,10 @@ synchronized or acknowledged. One rule of the register interface depends
 on their ratio: the JOBS count stays exact across a core reset while the
 ``fab_clk`` period is at most four ``core_clk`` periods. Keep ``fab_clk``
 above a quarter of ``core_clk`` (225 MHz at 900 MHz, or ``core_clk`` up to
-1.6 GHz at 400 MHz). BUSY, ENABLE, STEPS and the FLAGS clears need no
-relation between the clocks. The top bench runs at ``core_clk`` 250 MHz,
+1.6 GHz at 400 MHz). The same range keeps the FLAGS clear request that a
+fab reset sets during a core reset, to define it at power-up, from clearing
+a flag (specification, Resets). BUSY, ENABLE, STEPS and the FLAGS clears
+need no relation between the clocks otherwise. The top bench runs at ``core_clk`` 250 MHz,
 900 MHz and 1.25 GHz against 400 MHz. In shift mode both clocks run at
 100 MHz with ``scan_en`` held at 1.
 
@@ -203,29 +208,32 @@ pitch over the whole outline, which are the macro's supply pins. The 3%
 static drop per rail is shared as 1.0% in the tile and 2.0% at the top, so
 your grid must hold its own drop to the M9 pins within the core's share.
 Sign-off's static analysis, with ideal supplies on the pins, gave 0.34%
-of drop in the tile (tc_tile_signoff_4) and 1.09% at the top
-(siegenite_tc_signoff_5).
+of drop in the tile (tc_tile_signoff_5) and 1.12% at the top
+(siegenite_tc_signoff_6).
 
 At the sustained workload, the bench's ``test=workload`` on the routed
 netlist at the typical corner, sign-off's power check gives these figures.
 The macro's figure includes the sixteen tiles, each counted with its own
 run's power. Glitch power is not counted.
 
-==============================  ============  ============
-power at the workload           release 1.0   release 1.1
-==============================  ============  ============
-one tile                        8.41 mW       6.81 mW
-sixteen tiles                   134.6 mW      108.9 mW
-the top's own cells             25.9 mW       26.1 mW
-macro                           160.5 mW      135.0 mW
-==============================  ============  ============
+==============================  ============  ============  ============
+power at the workload           release 1.0   release 1.1   release 1.2
+==============================  ============  ============  ============
+one tile                        8.41 mW       6.81 mW       6.81 mW
+sixteen tiles                   134.6 mW      108.9 mW      108.9 mW
+the top's own cells             25.9 mW       26.1 mW       26.2 mW
+macro                           160.5 mW      135.0 mW      135.1 mW
+==============================  ============  ============  ============
 
 Release 1.1 changed the tile's pipeline, not its function or latency at the
-ports, so budget the release 1.1 figures. Release 1.0's come from
-tc_tile_signoff_2 and siegenite_tc_signoff_4, release 1.1's from
-tc_tile_signoff_4 and siegenite_tc_signoff_5. Release 1.0 is commit
-ff96101 and release 1.1 is commit 3973800, and the release records in
-``runs/`` hold their runs from a clean checkout.
+ports. Release 1.2 changed the register block's handling of resets and
+laid the top out again around the same tile, so budget the release 1.2
+figures. Release 1.0's come from tc_tile_signoff_2 and
+siegenite_tc_signoff_4, release 1.1's from tc_tile_signoff_4 and
+siegenite_tc_signoff_5, and release 1.2's from tc_tile_signoff_5 and
+siegenite_tc_signoff_6. Release 1.0 is commit ff96101 and release 1.1 is
+commit 3973800, and the release records in ``runs/`` hold their runs from a
+clean checkout.
 
 Scan
 ----
@@ -238,7 +246,7 @@ flop has only an inverted output, so a chain can invert its data.
 chains       clock         flops each    content
 ===========  ============  ============  ==============================
 0 to 6       ``core_clk``   919 or 920   the top's ``core_clk`` flops
-7            ``fab_clk``    83           every ``fab_clk`` flop
+7            ``fab_clk``    84           every ``fab_clk`` flop
 8 to 71      ``core_clk``   680 or 681   chain k of tile t is 8 + 4t + k
 ===========  ============  ============  ==============================
 

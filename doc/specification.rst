@@ -253,7 +253,9 @@ Release 1.1 changed the tile's pipeline for power (section "Pipeline") and
 removed 713 of its flops. The tile now synthesizes to 11,568 cells, 2,008
 flops and 1,605 um2, and the block to 199,630 cells with the top's 14,542. TILE_ROWS stays 4,
 because the tile count was set by the first synthesis and the throughput
-target with it.
+target with it. Release 1.2's repair of the register block leaves the top
+at 14,540 cells and 6,521 flops, so the block synthesizes to 199,628
+cells.
 
 Pipeline
 --------

@@ -33,3 +33,6 @@ tile_timed_1,2026-12-21,tc_tile,timed bench and scan shift of tc_tile_power_2 at
 siegenite_tc_drc_4,2026-12-21,siegenite_tc,DRC draws on siegenite_tc_clock_3 rebuilt,14542,6520,2537.3,295.49x355.05,16.0,6101.3,not timed,not timed,not timed,0.1093,5,deck passed in 10 more draws; 1036 of 1080 windows,drc_coverage_2.rst
 ci_clean_3,2026-12-21,both,CI from a clean clone of 3287468: 20 passed; 0 failed,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not timed,not timed,not timed,not recorded,not routed,not run,ci_clean_3.rst
 siegenite_tc_drc_5,2026-12-21,siegenite_tc,DRC draws on siegenite_tc_clock_3 rebuilt,14542,6520,2537.3,295.49x355.05,16.0,6101.3,not timed,not timed,not timed,0.1093,5,deck passed in 5 more draws; 1052 of 1080 windows,drc_coverage_2.rst
+siegenite_tc_regs_1,2026-12-22,siegenite_tc,GDS,14540,6521,2537.8,295.49x355.05,16.0,6217.5,126.8,0.0,5.3,0.0944,8,0,register_reset_1.rst
+tc_tile_signoff_5,2026-12-22,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,register_reset_1.rst
+siegenite_tc_signoff_6,2026-12-22,siegenite_tc,sign-off of siegenite_tc_regs_1,14540,6521,2537.8,295.49x355.05,16.0,6217.6,123.8,0.0,8.3,0.0944,8,0,register_reset_1.rst

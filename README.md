@@ -10,23 +10,31 @@ sixteen times in the top (`siegenite_tc`).
 
 ![Routed top level](doc/images/siegenite_tc_final.png)
 
-**Release 1.1** lowers the power at the sustained workload. The tile's
+**Release 1.2** repairs the register block's handling of resets. A fab
+reset no longer repeats a FLAGS clear that the core has already taken, so
+the flags of a result beat that moved after the clear survive it, and a
+`fab_rst_n` asserted asynchronously, as AHB-Lite allows, can no longer tear
+the STEPS value handed to the core or a clear's mask (design review, S9 and
+S10). The top was laid out again for it around release 1.1's tile, and
+both levels were signed off again. The documents also state the FLAGS clear
+bound, the minimum first core reset and several register rules exactly.
+Release 1.1 lowered the power at the sustained workload: the tile's
 pipeline finds the largest exponent while the products form and holds the
-carry-save tree at five rows, so it has 713 fewer flops, and its clock gates
-are sized so that the top's clock tree stays balanced. Function, outline,
-clocks, ports and the locked limits are those of release 1.0, whose layout
-and figures are in [runs/release_1_0.rst](runs/release_1_0.rst). The
-figures below come from the work tree's runs named in the last column.
+carry-save tree at five rows, so it has 713 fewer flops, and its clock
+gates are sized so that the top's clock tree stays balanced. Function,
+outline, clocks, ports and the locked limits are those of release 1.0,
+whose layout and figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
+The figures below come from the work tree's runs named in the last column.
 Release 1.1 is commit 3973800, and release 1.0 is commit ff96101; the
 release records ([runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)) hold their runs from a clean
 checkout, and each release builds from its own commit.
 
-| power at the workload, typical corner | release 1.0 | release 1.1 | goal |
-|---|---|---|---|
-| tile | 8.41 mW | 6.81 mW | at most 7.4 mW |
-| top's own cells | 25.9 mW | 26.1 mW | |
-| macro, the 16 tiles included | 160.5 mW | 135.0 mW | at most 144 mW |
+| power at the workload, typical corner | release 1.0 | release 1.1 | release 1.2 | goal |
+|---|---|---|---|---|
+| tile | 8.41 mW | 6.81 mW | 6.81 mW | at most 7.4 mW |
+| top's own cells | 25.9 mW | 26.1 mW | 26.2 mW | |
+| macro, the 16 tiles included | 160.5 mW | 135.0 mW | 135.1 mW | at most 144 mW |
 
 The breakdowns behind these figures are in the run records "Power
 breakdown of release 1.0" and "Tile pipeline and clock gates for power".
@@ -40,31 +48,32 @@ sign-off command in both modes (`func` and `shift`). No item is open in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tc_tile_signoff_4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_5 |
-| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +90.2 ps (tile), +106.8 ps (top), sign-off | tc_tile_signoff_4, siegenite_tc_signoff_5 |
-| hold at SS and FF | no violation, 8 ps uncertainty | +8.1 ps (tile), +6.1 ps (top), both at FF, sign-off | same |
-| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,092.3 ps at SS, hold +6.5 ps at FF | the top's final timing report, siegenite_tc_clock_3 |
-| shift mode | 100 MHz | setup +5,765.3 ps (tile), +557.5 ps (top) at SS; hold as above | tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tc_tile_signoff_5 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_6 |
+| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +90.2 ps (tile), +123.8 ps (top), sign-off | tc_tile_signoff_5, siegenite_tc_signoff_6 |
+| hold at SS and FF | no violation, 8 ps uncertainty | +8.1 ps (tile), +8.3 ps (top), both at FF, sign-off | same |
+| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,102.0 ps at SS, hold +8.3 ps at FF | the top's final timing report, siegenite_tc_regs_1 |
+| shift mode | 100 MHz | setup +5,765.3 ps (tile), +557.9 ps (top) at SS; hold as above | tc_tile_signoff_5, siegenite_tc_signoff_6 |
 | throughput | 16 x TILE_ROWS = 64 MAC per cycle | 64.00 on the RTL; 64.00 on the routed netlists of the whole array | bench run `test=workload`; `make checks CHECK_STAGE=final` |
 | L2 bus latency | exactly 2 cycles | 2 on the RTL; 2 on the routed netlists | bench run `test=latency`; `make checks CHECK_STAGE=final` |
 | accumulator read to write-back | at most 8 cycles | 4 (tile assertion) | bench, all runs |
 | tile input to accumulator update | at most 10 cycles | 7 (tile assertion) | bench, all runs |
 | last operand to result port | at most 16 cycles | 11 | bench run `test=latency` |
-| power at the workload | tile at most 7.4 mW, macro at most 144 mW (release 1.1) | 6.81 mW a tile; 135.0 mW the macro, the tiles included | tc_tile_signoff_4, siegenite_tc_signoff_5 |
-| cells | about 364,000 placed (plan) | 199,630 synthesized (16 x 11,568 + 14,542); 16 x 12,518 + 44,926 = 245,214 placed and routed; TILE_ROWS = 4 | specification (Size), tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| power at the workload | tile at most 7.4 mW, macro at most 144 mW (release 1.1) | 6.81 mW a tile; 135.1 mW the macro, the tiles included | tc_tile_signoff_5, siegenite_tc_signoff_6 |
+| cells | about 364,000 placed (plan) | 199,628 synthesized (16 x 11,568 + 14,540); 16 x 12,518 + 46,758 = 247,046 placed and routed; TILE_ROWS = 4 | specification (Size), tc_tile_signoff_5, siegenite_tc_signoff_6 |
 | tile utilization | 52% at start, after the scan swap; outline then frozen | 51.9% at the freeze; 44.2% after the swap and 47.2% routed in the frozen core | tc_tile_power_2 |
-| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_4 |
-| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_5 |
+| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_5 |
+| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_6 |
 | channels | at most 10 um | 9.99 um (rows), 5.18 um (columns) | `make top-check-floorplan` |
 | global-route overflow, tile | zero, worst gcell reported | 0; worst gcell (24.2, 45.9) um, 56 of 63 tracks (89%) | tc_tile_power_2 |
-| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.21 ps setup (SS), +0.28 ps hold (FF) over 300 paths | `make check-flat-timing`, siegenite_tc_clock_3 |
-| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.09% (top), with ideal supplies on the pins | tc_tile_signoff_4, siegenite_tc_signoff_5 |
+| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.34 ps setup (SS), +0.32 ps hold (FF) over 300 paths | `make check-flat-timing`, siegenite_tc_regs_1 |
+| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.12% (top), with ideal supplies on the pins | tc_tile_signoff_5, siegenite_tc_signoff_6 |
 | SLVT share | at most 25% per partition | 0.0% in both partitions | `make checks CHECK_STAGE=final` |
 | scan chains | 4 per tile, 8 in the top | 72 chains shifted through on the routed netlists | `make checks CHECK_STAGE=final` |
 | layers | tile M1-M6, top to M7, M8-M9 power | as set and checked | `make check-floorplan`, sign-off routing |
-| clock insertion and skew | own bound: 30% and 5% of the period | tile 118.8 to 136.0 ps, skew 17.2 ps; top 279.7 to 325.4 ps, skew 45.7 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_clock_3 |
+| clock insertion and skew | own bound: 30% and 5% of the period | tile 118.8 to 136.0 ps, skew 17.2 ps; top 274.1 to 327.2 ps, skew 53.1 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_regs_1 |
 | register interface across clock ratios | BUSY, ENABLE, STEPS at any ratio; JOBS with `fab_clk` above a quarter of `core_clk` | bench cases at `core_clk` 250 MHz and 1.25 GHz against 400 MHz pass | bench runs `test=control`, `test=core_reset` |
+| FLAGS across a fab reset | a clear that reached the core stays done, and flags set after it stay | 144 of 144 cases at `core_clk` 900 MHz and 1.6 GHz read 3, then 2 | `make regs-bench` (design review, S9) |
 
 The cell count stays well under the plan's 364,000. The plan took 22,000
 cells a tile, but ASAP7's full adders and compound gates make the average
@@ -74,21 +83,21 @@ cut to meet the number.
 
 What the sign-off runs and the project's checks leave out:
 
-- The DRC deck runs on a drawn sample of windows in each run. On release
-  1.1's layouts every one of the tile's 49 windows has been checked, over
-  the tile's whole run and nine more draws. Forty-three draws of the top
-  (the whole run's, seed 5, twelve more after the release run, and
-  twenty-nine on the same GDS built again byte for byte) have checked 1,052
-  of its 1,080 windows: all 180 in the spine, 203 of 208 in the channels,
-  114 of 116 at the margins and 555 of 576 over the tiles, whose own layout
-  the tile's draws cover. Each draw passed the deck. The other 28 windows
-  of the top have not been checked; the map of the checked ones is
-  runs/drc_windows_top_6.txt, and the draws are in runs/drc_coverage_2.rst.
+- The DRC deck runs on a drawn sample of windows in each run. The tile's
+  layout is release 1.1's, byte for byte, and every one of its 49 windows
+  has been checked, over the tile's whole run and nine more draws
+  (runs/drc_coverage_2.rst). The top was laid out again in release 1.2, so
+  the draws of release 1.1's top no longer count: on the new GDS the whole
+  run's draw and two more have checked 380 of its 1,080 windows, 159 of 180
+  in the spine, 95 of 208 in the channels, 45 of 116 at the margins and 81
+  of 576 over the tiles, whose own layout the tile's draws cover. Each draw
+  passed the deck. The other 700 windows of the top have not been checked
+  on this GDS.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
   timing check times 300 paths at each corner flat as well, and finds them
-  at most 0.28 ps worse.
+  at most 0.34 ps worse.
 - The sign-off equivalence checks compare with `scan_en` at 0, so the scan
   outputs are not compared. The project's scan shift check shifts through
   all 72 chains of the routed netlists.
@@ -97,16 +106,17 @@ What the sign-off runs and the project's checks leave out:
   timed. The views' setup and hold arcs include the macro's clock tree and
   derates, but the clock-to-output arcs leave the derates to the chip, so
   time the macro with propagated clocks and 5% derates. That was compared
-  with the routed databases on the shift views' scan ports only (Integration
-  notes, section "Views"; run record "Hand-off views read back, second
-  run").
+  with the routed databases on the shift views' scan ports only, and on
+  release 1.1's views, not again on release 1.2's top (Integration notes,
+  section "Views"; run record "Hand-off views read back, second run").
 - OpenSTA, as installed, leaves the flops behind clock gates unclocked in
   shift mode, so the readback's routed shift step leaves 400 endpoints of
   the tile and 11,368 of the top unconstrained. The shift views avoid this
   by holding the scan flops' SE pins at 1 rather than `scan_en`.
 - The netlist run of the whole array is zero-delay. It runs all twelve
   runs of the bench's list, every test at every seed that the list names
-  (runs/netlist_run_3.rst); release 1.1's own run took two of the tests.
+  (runs/netlist_run_3.rst), and all twelve passed on release 1.2's
+  netlists (runs/register_reset_1.rst).
   Only the tile is simulated with delays: `make tile-timed` runs the tile
   testbench on the routed tile with its extracted delays at SS and FF, with
   the pins at the port budgets and the cells' timing checks on, and passed
@@ -117,11 +127,13 @@ What the sign-off runs and the project's checks leave out:
   static timing does, times no input hold, and the top-level testbench
   drives and reads its pins too soon after the clock edge for a timed run
   of the top.
-- The top keeps 5,164 hold buffers, mostly on the A, B and L2 input
-  registers, because an input is timed from the mean clock arrival without
-  common path credit (runs/siegenite_tc_clock_1.rst,
-  runs/siegenite_tc_clock_2.rst), and the tile keeps 691 on its operand
-  inputs. Neither was attempted in release 1.1.
+- The top keeps 7,418 hold buffers, 2,254 more than release 1.1's, mostly
+  on the A, B and L2 input registers, because an input is timed from the
+  mean clock arrival without common path credit and the new top's clock
+  tree spreads 53.1 ps at SS against 45.7 ps
+  (runs/register_reset_1.rst, runs/siegenite_tc_clock_1.rst,
+  runs/siegenite_tc_clock_2.rst). The tile keeps 691 on its operand inputs.
+  Neither was attempted in releases 1.1 and 1.2.
 - Of the top's own power, the buffers on the A and B broadcast, the `b_data`
   inputs and the L2 pass-through were broken down (runs/power_breakdown_1.rst)
   but not changed in release 1.1: the macro's goal was met by the tile.
@@ -131,7 +143,16 @@ What the sign-off runs and the project's checks leave out:
   S6).
 - The STEPS case S7 is driven only by the register block testbench, in
   zero-delay simulation, so a metastable capture rests on the crossing
-  argument of the specification (Clocks and crossings).
+  argument of the specification (Clocks and crossings). Likewise no
+  simulation shows a fab reset asserted inside a flop's setup and hold
+  window; that its held values load whole rests on the specification
+  (Resets; design review, S10).
+- Open (design review, S11): the register block's request toggles are set
+  to 0 by a fab reset during which CORE_IN_RESET is seen, to define them at
+  power-up. A CTRL value or FLAGS clear sent less than one round trip of
+  its acknowledge before such a reset can be taken back, and for up to one
+  round trip after the release a late acknowledge can end a later
+  request's wait early. This was found by reasoning and is not tested.
 - Two tile mutants survive in sign-off's mutation check, which runs the
   top-level bench: `runs/tc_tile_signoff_1.rst` shows why no test at the
   top's ports can catch them. The tile testbench catches both, and CI runs
@@ -143,7 +164,9 @@ and die outlines above are fixed, and a later RTL change needs a reason
 from a report, a review or a failing test. The register block's CTRL
 handshake is such a change, for the design review's S5 and S6, and so is
 the tile's pipeline change of release 1.1, for the power report, read
-against the specification alone first (design review, P1 to P3).
+against the specification alone first (design review, P1 to P3), and the
+register block's reset repair of release 1.2, for two faults (design
+review, S9 and S10).
 
 ## Documents
 
