@@ -231,9 +231,9 @@ laid the top out again around the same tile, so budget the release 1.2
 figures. Release 1.0's come from tc_tile_signoff_2 and
 siegenite_tc_signoff_4, release 1.1's from tc_tile_signoff_4 and
 siegenite_tc_signoff_5, and release 1.2's from tc_tile_signoff_5 and
-siegenite_tc_signoff_6. Release 1.0 is commit ff96101 and release 1.1 is
-commit 3973800, and the release records in ``runs/`` hold their runs from a
-clean checkout.
+siegenite_tc_signoff_6. Release 1.0 is commit ff96101, release 1.1 is
+commit 3973800 and release 1.2 is commit 2a1f582, and the release records
+in ``runs/`` hold their runs from a clean checkout.
 
 Scan
 ----

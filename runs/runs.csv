@@ -36,3 +36,5 @@ siegenite_tc_drc_5,2026-12-21,siegenite_tc,DRC draws on siegenite_tc_clock_3 reb
 siegenite_tc_regs_1,2026-12-22,siegenite_tc,GDS,14540,6521,2537.8,295.49x355.05,16.0,6217.5,126.8,0.0,5.3,0.0944,8,0,register_reset_1.rst
 tc_tile_signoff_5,2026-12-22,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,register_reset_1.rst
 siegenite_tc_signoff_6,2026-12-22,siegenite_tc,sign-off of siegenite_tc_regs_1,14540,6521,2537.8,295.49x355.05,16.0,6217.6,123.8,0.0,8.3,0.0944,8,0,register_reset_1.rst
+release_1_2,2026-12-22,both,sign-off from a clean checkout: PASS,14540,6521,2537.8,295.49x355.05,16.0,6217.6,123.8,0.0,8.3,0.0944,8,0,release_1_2.rst
+ci_clean_4,2026-12-22,both,CI from a clean clone of 2a1f582: 20 passed; 0 failed,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not timed,not timed,not timed,not recorded,not routed,not run,release_1_2.rst
