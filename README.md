@@ -90,11 +90,12 @@ What the sign-off runs and the project's checks leave out:
   has been checked, over the tile's whole run and nine more draws
   (runs/drc_coverage_2.rst). The top was laid out again in release 1.2, so
   the draws of release 1.1's top no longer count: on the new GDS the whole
-  run's draw and two more have checked 380 of its 1,080 windows, 159 of 180
-  in the spine, 95 of 208 in the channels, 45 of 116 at the margins and 81
-  of 576 over the tiles, whose own layout the tile's draws cover. Each draw
-  passed the deck. The other 700 windows of the top have not been checked
-  on this GDS.
+  run's draw and five more have checked 522 of its 1,080 windows, 170 of
+  180 in the spine, 118 of 208 in the channels, 68 of 116 at the margins and
+  166 of 576 over the tiles, whose own layout the tile's draws cover. Each
+  draw passed the deck. The other 558 windows of the top have not been
+  checked on this GDS; the map is runs/drc_windows_top_7.txt, and the draws
+  are in runs/drc_coverage_3.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
