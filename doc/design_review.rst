@@ -7,7 +7,7 @@ plan was changed. A later reading of the plan added the cases S1 to S4, and a
 reading of the finished block against other clock ratios added S5 to S7,
 and the register block testbench written for S7 added S8.
 Two faults found in the register block after release 1.1 added S9 and
-S10, and working out their fix added S11, which stays open.
+S10, and working out their fix added S11.
 The tile's pipeline change of release 1.1 was read against the
 specification and the change alone, and added P1 to P3. That reading worked
 the new largest-exponent rule, the alignment, the held carry-save bits and
@@ -255,11 +255,24 @@ and its result at the commit that this table belongs to.
        so that BUSY reads 0 too early, a CTRL value is sent before the core
        has seen the last one for three cycles, or a cleared FLAGS bit reads
        back before its clear has reached the core.
-     - low
-     - Open. The four-state reset check needs the toggles set by a reset,
-       and this is the narrowest reset found that the core's acknowledge
-       follows.
-     - Not tested; found by reasoning.
+     - high
+     - No reset sets a request toggle to a value that the core has not
+       acknowledged. Such a fab reset asks the core to hold its side of
+       both handshakes at 0, and sets the toggles and acknowledges to 0
+       only once it sees the hold, sending nothing until the core lets go
+       (specification, Resets). The fab reset's ENABLE = 0 no longer
+       waits for the core to leave reset.
+     - Register block testbench (``make regs-bench``, seed 1), fab reset
+       during a core reset at ``core_clk`` 250 MHz, three phases: CTRL = 0
+       sent at W0, a reset of four to six edges first sampled low two to
+       four fab cycles after W0, CTRL = 0 written at F, the request toggle
+       at either value, and STATUS read in every cycle from W1. BUSY must
+       read 1 until four core cycles plus one fab cycle after W1, must not
+       fall and rise again, and must read 0 twelve fab plus twelve core
+       cycles after W1. The block before the fix failed 25 of the 54
+       cases; this one passes all 54, and a faulty copy that sets the
+       toggles without the hold fails the bench (``make regs-bench-bad``).
+       Passed.
    * - P1
      - After the tile's pipeline change, the specification's size table
        gives 2,721 flops a tile against about 2,007 in the new RTL, and the

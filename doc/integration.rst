@@ -147,10 +147,8 @@ synchronized or acknowledged. One rule of the register interface depends
 on their ratio: the JOBS count stays exact across a core reset while the
 ``fab_clk`` period is at most four ``core_clk`` periods. Keep ``fab_clk``
 above a quarter of ``core_clk`` (225 MHz at 900 MHz, or ``core_clk`` up to
-1.6 GHz at 400 MHz). The same range keeps the FLAGS clear request that a
-fab reset sets during a core reset, to define it at power-up, from clearing
-a flag (specification, Resets). BUSY, ENABLE, STEPS and the FLAGS clears
-need no relation between the clocks otherwise. The top bench runs at ``core_clk`` 250 MHz,
+1.6 GHz at 400 MHz). BUSY, ENABLE, STEPS and the FLAGS clears need no
+relation between the clocks. The top bench runs at ``core_clk`` 250 MHz,
 900 MHz and 1.25 GHz against 400 MHz. In shift mode both clocks run at
 100 MHz with ``scan_en`` held at 1.
 
@@ -171,13 +169,13 @@ state to software.
 asynchronously, and must release it synchronously to ``fab_clk``; its
 release is timed like the other AHB inputs. It clears ENABLE, and the core
 finishes its last started set. In a simulation that starts from unknown
-values, hold both resets low from the start with both clocks running, keep
-``fab_rst_n`` low for at least two ``fab_clk`` edges after STATUS.CORE_IN_RESET
-would first read 1 (three fab cycles after edge P + 2 of the core reset),
-and keep ``core_rst_n`` low for at least three ``core_clk`` cycles after
-the second of those edges, so that the request toggles, the core's
-acknowledge and the CTRL echo are known. Either reset can be applied alone
-while the other domain runs.
+values, hold both resets low from the start with both clocks running, and
+keep ``fab_rst_n`` low for at least one ``fab_clk`` edge after
+STATUS.CORE_IN_RESET would first read 1 (three fab cycles after edge P + 2
+of the core reset) and for four ``core_clk`` edges after that edge. The
+reset then defines the request toggles, the core's acknowledge and the
+CTRL echo (specification, Resets). Either reset can be applied alone while
+the other domain runs.
 
 Ports and timing
 ----------------

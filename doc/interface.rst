@@ -194,17 +194,17 @@ applies. The registers reset at every edge that samples it low.
 * ENABLE falls to 0 at the first edge that samples ``fab_rst_n`` low,
   without waiting for an echo, and the core sees the 0 within three core
   cycles of that edge. From F the 0 is sent like a CTRL write, so a CTRL
-  write at F waits for its echo. While STATUS.CORE_IN_RESET reads 1 the 0
-  waits instead, and a CTRL write replaces it. The core completes its last
-  started set as after a write of ENABLE = 0. The streams are not otherwise
-  disturbed.
+  write at F waits for its echo. The core completes its last started set
+  as after a write of ENABLE = 0. The streams are not otherwise disturbed.
 * A CTRL value or FLAGS clear already sent to the core completes: the
   reset drops no request that is in flight and repeats none that the core
-  has taken. The exception is a reset during which STATUS.CORE_IN_RESET
-  reads 1: a request sent less than one round trip of its acknowledge
-  before it can be taken back, and for up to one round trip after F a
-  late acknowledge can end the wait of a later request early (document
-  "Design review", S11).
+  has taken.
+* If STATUS.CORE_IN_RESET reads 1 at an edge that samples ``fab_rst_n``
+  low, the reset also defines the handshakes with the core (specification,
+  Resets). No CTRL value or FLAGS clear is then sent until that is done,
+  at most eight fab cycles plus eight core cycles after F. Writes in that
+  time wait as for an echo, and a CTRL write replaces the 0 that the reset
+  left pending.
 * JOBS reads 0 at F and counts the sets that complete after F. A set that
   completed within three fab cycles before F may or may not be counted,
   because its count can still be in the synchronizer.
@@ -278,9 +278,7 @@ STATUS.BUSY
   least four core cycles plus one fab cycle, and BUSY reads 0 within twelve
   fab cycles plus twelve core cycles after the latest of these: the last
   CTRL write, the last fab reset, the completion of the last started set,
-  or edge P + 2 of a core reset, which drops any open set. A fab reset
-  whose ENABLE = 0 waits while STATUS.CORE_IN_RESET reads 1 (Fab reset)
-  counts from edge Q + 6 of that core reset instead.
+  or edge P + 2 of a core reset, which drops any open set.
 
 STATUS.CORE_IN_RESET
   The core's reset state, seen through a synchronizer (see Core reset).
@@ -309,7 +307,10 @@ FLAGS
   after it sets the flag again. A clear reaches the core within three fab
   cycles plus three core cycles of the write, or four fab cycles plus six
   core cycles if an earlier clear is still unacknowledged when the write
-  ends. Each write adds its bits to the pending clears, and pending clears
+  ends. After a fab reset that defines the handshakes (Fab reset), a clear
+  written during its wait counts from the end of the wait, and the bits of
+  a clear still unacknowledged when the reset begins can read 0 until the
+  wait ends. Each write adds its bits to the pending clears, and pending clears
   are sent to the core until acknowledged, so two writes in successive
   transfers clear both flags. An event that the core sees in the same cycle
   as the clear, or later, leaves the flag set; an earlier event is cleared

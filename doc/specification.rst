@@ -380,6 +380,8 @@ CORE_IN_RESET level                core->fab  synchronizer
 NAN_RESULT, INF_RESULT levels      core->fab  synchronizer
 set-completed toggle               core->fab  synchronizer
 counting stopped level             fab->core  synchronizer
+handshake define request level     fab->core  synchronizer
+handshake hold level               core->fab  synchronizer
 ``core_rst_n``                     pin->core  ``tc_reset_sync``
 =================================  =========  ==============================
 
@@ -428,24 +430,38 @@ registers, the pending clears and JOBS. ENABLE falls to 0 at the first edge
 that samples ``fab_rst_n`` low, without waiting for an echo, and the core
 sees the 0 within three core cycles of that edge. From the release the 0 is
 sent like a CTRL write, so a CTRL write at the release edge waits for its
-echo; while CORE_IN_RESET is seen, the 0 waits until the core leaves reset,
-and a CTRL write replaces it. The core ends its last started set as for a
-write of ENABLE = 0.
+echo. The core ends its last started set as for a write of ENABLE = 0.
 
-The CTRL and FLAGS request toggles keep their values through a fab reset,
-so a request in flight completes and one that the core has taken is not
-repeated. A core reset clears the flags and makes the clear
-acknowledge follow its request, so that it neither drops nor repeats a
-clear, and the CTRL echo has no reset. Both request toggles are set to 0
-only at the second and later edges of a fab reset at which the fab side
-sees CORE_IN_RESET, while the core's acknowledge and echo follow them; this
-defines them at power-up. Where CORE_IN_RESET is still seen after the core
-has left reset, a clear request made this way reaches the core before the
-first result beat after the reset can move, while the ``fab_clk`` period is
-at most four ``core_clk`` periods, so it clears nothing. A request sent
-less than one round trip of its acknowledge before such a reset can be
-taken back before the acknowledge arrives, and that acknowledge can then be
-taken for the next one's (document "Design review", S11, open).
+Neither reset changes a CTRL or FLAGS request toggle by itself, so a
+request in flight completes and one that the core has taken is not
+repeated. A core reset clears the flags and makes the clear acknowledge
+follow its request, so that it neither drops nor repeats a clear, and the
+CTRL echo has no reset.
+
+Both handshakes are defined at power-up by a hold that the fab side asks
+for and the core grants. A fab reset at whose edges the fab side sees
+CORE_IN_RESET raises a define request, which crosses to the core. Two core
+cycles after the core sees it, so that a FLAGS clear sent before the reset
+has been taken, the core holds its side of both handshakes at 0: the two
+request synchronizers, the CTRL echo and the clear acknowledge. It reports
+the hold through a synchronizer, and the fab reset clears the fab side's
+view of that report, so only a hold taken after the reset counts. Once the
+fab side sees the hold, it sets both request toggles, both acknowledge
+synchronizers and the acknowledge's extra flop to 0 at the same edge and
+withdraws the request, and the core lets go once it sees the request
+fall. A toggle is thus set to 0 only where the core already
+shows 0, so no acknowledge arrives late, and no request is made or taken
+back. A FLAGS clear sent before the reset has been taken when the hold
+starts. While the hold makes an acknowledge differ from its request, no
+value is sent, and FLAGS masks the bits of the last clear only if that
+clear has not been acknowledged yet. A CTRL value sent before the reset
+has gone to the core through ENABLE's own synchronizer, and the hold drops only its
+echo, whose place the echo of the next value sent takes. No CTRL value or
+FLAGS clear is sent from the edge that raises the request until the fab
+side sees the hold end, which is within eight fab cycles plus eight core
+cycles after the release. A CTRL write or a FLAGS write in that time waits
+and is then sent as usual, and a CTRL write replaces the 0 that the reset
+left pending.
 
 The set-completed toggle is not cleared by a short core reset, so no reset
 of either domain adds or loses a count of a completed set. It is cleared

@@ -379,11 +379,29 @@ FLAGS write whose data phase ends at W, raises both flag events once more
 than three fab cycles plus three core cycles after W, and applies a fab
 reset of four to six edges whose first low edge comes one to eight fab
 cycles after W. Eight fab cycles after the release FLAGS must read 3, and
-after a clear of NAN_RESULT, 2. ``make regs-bench-bad`` runs it on 18
-faulty copies of the block, each with the messages that it must print,
-among them the transfer register loading on every STEPS write and on every
-ENABLE = 1 write without waiting for the echo, and a fab reset that sets
-the clear request to the acknowledge seen so far.
+after a clear of NAN_RESULT, 2.
+
+Two cases cover the handshake define of a fab reset that sees
+CORE_IN_RESET. In the first, the core is held in reset at ``core_clk``
+250 MHz, three phases, with the CTRL request toggle at either value. CTRL =
+0 is sent at W0, a fab reset of four to six edges is first sampled low two
+to four fab cycles after W0, CTRL = 0 is written at F, and STATUS is read
+in every fab cycle from W1. BUSY must read 1 until four core cycles plus
+one fab cycle after W1, must not fall and rise again, and must read 0
+twelve fab plus twelve core cycles after W1. In the second, at ``core_clk``
+900 MHz, the core runs while CORE_IN_RESET is driven high, as it is for a
+few fab cycles after a core reset ends. With both flags set after an
+acknowledged clear of both, the FLAGS request toggle at either value, a
+fab reset of four to six edges defines the handshakes exactly once, and
+FLAGS must read 3 in every one of 40 fab cycles from F.
+
+``make regs-bench-bad`` runs the testbench on 20 faulty copies of the
+block, each with the messages that it must print, among them the transfer
+register loading on every STEPS write and on every ENABLE = 1 write
+without waiting for the echo, a fab reset that sets the clear request to
+the acknowledge seen so far, a fab reset that sets the request toggles to
+0 without the core's hold, and FLAGS masking the last clear's bits
+whenever its acknowledge differs from its request.
 
 Bad cases
 ---------
@@ -444,8 +462,11 @@ power, and the estimate counts the top's own cells only.
 
 The register block testbench holds the core's set inputs at 0, so it
 covers no open set and no JOBS, and it drives the flag events only in the
-FLAGS cases. It applies no reset in the middle of a CTRL sequence and no
-core reset with a FLAGS clear. These are left to the top-level bench. A
+FLAGS cases. It applies no reset in the middle of a CTRL sequence other
+than the sent CTRL = 0 of the handshake define case, and no core reset
+with a FLAGS clear. The handshake define is simulated at two clock ratios
+only, and a zero-delay run cannot show its synchronizers resolving a cycle
+apart. These are left to the top-level bench. A
 zero-delay run cannot show a fab reset asserted inside a flop's setup and
 hold window, so the rule that held crossing values load wholly or not at
 all rests on the specification's reasoning (Resets). It takes the echo to

@@ -52,13 +52,16 @@ module tc_ahb_regs #(
   logic [15:0] steps_q;
   logic [15:0] steps_transfer_q;
   logic        ctrl_pending_q;
-  logic        ctrl_reset_pending_q;
   logic        ctrl_request_q;
   logic        ctrl_outstanding;
   logic        ctrl_send;
   logic        ctrl_value;
   logic        ctrl_raise;
-  logic        requests_define;
+  logic        define_request_q;
+  logic        held_sync;
+  logic        held_seen_q;
+  logic        handshakes_define;
+  logic        handshakes_busy;
   logic [15:0] jobs_q;
   logic        fab_run_q;
   logic        done_copy_q;
@@ -67,6 +70,7 @@ module tc_ahb_regs #(
   logic [1:0]  clear_mask_q;
   logic        clear_request_q;
   logic        clear_ack_seen_q;
+  logic        clear_waiting_q;
   logic        clear_outstanding;
   logic        clear_send;
 
@@ -82,6 +86,10 @@ module tc_ahb_regs #(
 
   logic        enable_sync;
   logic        enable_seen_q;
+  logic        define_request_sync;
+  logic        define_request_seen_q;
+  logic        hold_next;
+  logic        held_q;
   logic        ctrl_request_sync;
   logic [2:0]  ctrl_echo_q;
   logic [15:0] core_last_step_q;
@@ -136,18 +144,43 @@ module tc_ahb_regs #(
   // Send CTRL to the core
   // One value is in flight at a time. A write while the core has not yet acknowledged the last one
   // waits, and only the newest value is sent, so ENABLE and STEPS never change while the core takes them.
-  // The ENABLE = 0 that a fab reset leaves pending waits while the core is seen in reset, where the
-  // core needs no echo to drop its sets; a write replaces it as any pending value.
   assign ctrl_outstanding = ctrl_request_q ^ ctrl_ack_sync;
-  assign ctrl_send = (write_ctrl || (ctrl_pending_q && !(ctrl_reset_pending_q && in_reset_sync))) && !ctrl_outstanding;
+  assign ctrl_send = (write_ctrl || ctrl_pending_q) && !ctrl_outstanding && !handshakes_busy;
   assign ctrl_value = write_ctrl ? ahb_hwdata[0] : ctrl_q;
   assign ctrl_raise = ctrl_send && ctrl_value && !enable_q;
 
-  // Define the request toggles
-  // Otherwise no reset changes a request toggle, so a request in flight completes and none is repeated.
-  // Both are set to 0 only at the second and later edges of a fab reset at which the core is seen in
-  // reset, where the core's acknowledge and echo follow them; this defines them at power-up.
-  assign requests_define = !fab_rst_n && !fab_run_q && in_reset_sync;
+  // Define the handshakes
+  // Neither reset changes a request toggle by itself, so a request in flight completes and none is
+  // repeated. To define both handshakes at power-up, a fab reset during which the core is seen in reset
+  // asks the core to hold its side of both at 0. Once the hold is seen, the request toggles and their
+  // acknowledges are set to 0 as well, so both sides agree, and no value is sent until the core has let
+  // go again.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n && in_reset_sync) begin
+      define_request_q <= 1'b1;
+    end else if (held_seen_q) begin
+      define_request_q <= 1'b0;
+    end
+  end
+
+  // The fab reset clears the view of the hold, so that only a hold taken after it defines the toggles
+  tc_sync u_held_sync (
+    .clk      (fab_clk),
+    .rst_n    (fab_rst_n),
+    .async_in (held_q),
+    .sync_out (held_sync)
+  );
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      held_seen_q <= 1'b0;
+    end else begin
+      held_seen_q <= held_sync;
+    end
+  end
+
+  assign handshakes_define = define_request_q && held_seen_q;
+  assign handshakes_busy = define_request_q || held_seen_q;
 
   // Write CTRL and STEPS
   // A fab reset leaves ENABLE = 0 pending, sent like a write from the release.
@@ -157,7 +190,6 @@ module tc_ahb_regs #(
       enable_q <= 1'b0;
       steps_q <= 16'd1;
       ctrl_pending_q <= 1'b1;
-      ctrl_reset_pending_q <= 1'b1;
     end else begin
       if (write_ctrl) begin
         ctrl_q <= ahb_hwdata[0];
@@ -171,14 +203,11 @@ module tc_ahb_regs #(
       end else if (write_ctrl) begin
         ctrl_pending_q <= 1'b1;
       end
-      if (ctrl_send || write_ctrl) begin
-        ctrl_reset_pending_q <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge fab_clk) begin
-    if (requests_define) begin
+    if (handshakes_define) begin
       ctrl_request_q <= 1'b0;
     end else if (fab_rst_n && ctrl_send) begin
       ctrl_request_q <= !ctrl_request_q;
@@ -228,14 +257,14 @@ module tc_ahb_regs #(
 
   tc_sync u_clear_ack_sync (
     .clk      (fab_clk),
-    .rst_n    (1'b1),
+    .rst_n    (!handshakes_define),
     .async_in (clear_ack_q),
     .sync_out (clear_ack_sync)
   );
 
   tc_sync u_ctrl_ack_sync (
     .clk      (fab_clk),
-    .rst_n    (1'b1),
+    .rst_n    (!handshakes_define),
     .async_in (ctrl_echo_q[2]),
     .sync_out (ctrl_ack_sync)
   );
@@ -259,12 +288,18 @@ module tc_ahb_regs #(
 
   // Send FLAGS clears
   // One clear is in flight at a time. Its mask stays in the register until the next one is sent, and the
-  // acknowledge passes one more flop so that the cleared flags have arrived before the bits unmask.
+  // acknowledge passes one more flop so that the cleared flags have arrived before the bits unmask. The
+  // bits are masked only while a clear sent since the last acknowledge waits, because the core's hold
+  // during a handshake define can make the acknowledge differ from the request with nothing in flight.
   assign clear_outstanding = clear_request_q ^ clear_ack_seen_q;
-  assign clear_send = !clear_outstanding && (clear_pending_q != 2'd0);
+  assign clear_send = !clear_outstanding && (clear_pending_q != 2'd0) && !handshakes_busy;
 
   always_ff @(posedge fab_clk) begin
-    clear_ack_seen_q <= clear_ack_sync;
+    if (handshakes_define) begin
+      clear_ack_seen_q <= 1'b0;
+    end else begin
+      clear_ack_seen_q <= clear_ack_sync;
+    end
   end
 
   always_ff @(posedge fab_clk) begin
@@ -280,7 +315,17 @@ module tc_ahb_regs #(
   end
 
   always_ff @(posedge fab_clk) begin
-    if (requests_define) begin
+    if (handshakes_define) begin
+      clear_waiting_q <= 1'b0;
+    end else if (fab_rst_n && clear_send) begin
+      clear_waiting_q <= 1'b1;
+    end else if (!clear_outstanding) begin
+      clear_waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (handshakes_define) begin
       clear_request_q <= 1'b0;
     end else if (fab_rst_n && clear_send) begin
       clear_request_q <= !clear_request_q;
@@ -297,7 +342,7 @@ module tc_ahb_regs #(
 
   // Read registers
   assign busy = ctrl_q || ctrl_pending_q || ctrl_outstanding || active_sync;
-  assign flags_read = flags_sync & ~(clear_pending_q | (clear_mask_q & {2{clear_outstanding}}));
+  assign flags_read = flags_sync & ~(clear_pending_q | (clear_mask_q & {2{clear_outstanding && clear_waiting_q}}));
 
   always_comb begin
     read_data = '0;
@@ -329,14 +374,14 @@ module tc_ahb_regs #(
 
   tc_sync u_clear_request_sync (
     .clk      (core_clk),
-    .rst_n    (1'b1),
+    .rst_n    (!hold_next),
     .async_in (clear_request_q),
     .sync_out (clear_request_sync)
   );
 
   tc_sync u_ctrl_request_sync (
     .clk      (core_clk),
-    .rst_n    (1'b1),
+    .rst_n    (!hold_next),
     .async_in (ctrl_request_q),
     .sync_out (ctrl_request_sync)
   );
@@ -348,12 +393,34 @@ module tc_ahb_regs #(
     .sync_out (done_clear_ok)
   );
 
+  // Hold the core's side of the handshakes
+  // The hold starts two cycles after the request is seen, so that a FLAGS clear sent before the fab
+  // reset has been taken, and it ends when the request is withdrawn. The request synchronizers, the echo
+  // and the clear acknowledge then read 0 from the edge at which the hold is reported.
+  tc_sync u_define_request_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (define_request_q),
+    .sync_out (define_request_sync)
+  );
+
+  assign hold_next = define_request_sync && (held_q || define_request_seen_q);
+
+  always_ff @(posedge core_clk) begin
+    define_request_seen_q <= define_request_sync;
+    held_q <= hold_next;
+  end
+
   // Echo the CTRL request
   // The echo trails the request by three cycles. ENABLE, sent with the request, has then passed its own
-  // synchronizer, and ACTIVE already covers any set that it opened. The echo has no reset, so that a core
-  // reset neither holds nor drops an acknowledge.
+  // synchronizer, and ACTIVE already covers any set that it opened. A core reset leaves the echo alone,
+  // so that it neither holds nor drops an acknowledge.
   always_ff @(posedge core_clk) begin
-    ctrl_echo_q <= {ctrl_echo_q[1:0], ctrl_request_sync};
+    if (hold_next) begin
+      ctrl_echo_q <= '0;
+    end else begin
+      ctrl_echo_q <= {ctrl_echo_q[1:0], ctrl_request_sync};
+    end
   end
 
   // Capture STEPS as ENABLE rises
@@ -379,14 +446,18 @@ module tc_ahb_regs #(
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       flags_q <= '0;
-      clear_ack_q <= clear_request_sync;
+    end else if (clear_now) begin
+      flags_q <= (flags_q & ~clear_mask_q) | {inf_event, nan_event};
     end else begin
-      if (clear_now) begin
-        flags_q <= (flags_q & ~clear_mask_q) | {inf_event, nan_event};
-        clear_ack_q <= clear_request_sync;
-      end else begin
-        flags_q <= flags_q | {inf_event, nan_event};
-      end
+      flags_q <= flags_q | {inf_event, nan_event};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hold_next) begin
+      clear_ack_q <= 1'b0;
+    end else if (!core_rst_n || clear_now) begin
+      clear_ack_q <= clear_request_sync;
     end
   end
 

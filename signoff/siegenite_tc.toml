@@ -126,8 +126,20 @@ reason = "no writable register has bits above 15, and a transfer is taken on HTR
 scheme = "synchroniser"
 from = ["u_ahb_regs.active_q", "u_ahb_regs.clear_ack_q", "u_ahb_regs.clear_request_q", "u_ahb_regs.enable_q",
         "u_ahb_regs.flags_q", "u_result_drain.done_toggle_q", "u_ahb_regs.ctrl_request_q",
-        "u_ahb_regs.ctrl_echo_q", "u_ahb_regs.jobs_gate_q"]
+        "u_ahb_regs.ctrl_echo_q", "u_ahb_regs.jobs_gate_q", "u_ahb_regs.define_request_q", "u_ahb_regs.held_q"]
 reason = "single-bit levels and toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.clear_ack_q", "u_ahb_regs.ctrl_echo_q"]
+gated_by = ["u_ahb_regs.define_request_q", "u_ahb_regs.held_seen_q"]
+reason = "the acknowledge synchronizers clear when the fab side defines the handshakes, and it does so only while the core is seen holding its side at 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.clear_request_q", "u_ahb_regs.ctrl_request_q"]
+gated_by = ["u_ahb_regs.u_define_request_sync.sync_q", "u_ahb_regs.define_request_seen_q", "u_ahb_regs.held_q"]
+reason = "the request synchronizers clear while the core holds its side of the handshakes, and no request is sent from the fab reset that asked for the hold until the core has let go"
 
 [[crossing]]
 scheme = "reset"

@@ -28,6 +28,23 @@ module tc_ahb_regs_tb;
   localparam int FlagsResetEdgesMin = 4;
   localparam int FlagsResetEdgesMax = 6;
 
+  // Fab reset during a core reset: core period in ps (250 MHz), the fab edges from a sent CTRL write to the
+  // first edge that samples the reset low, the reset's length in fab edges, and the reads that follow the
+  // bound on BUSY
+  localparam int InResetPeriodPs = 4000;
+  localparam int InResetAfterMin = 2;
+  localparam int InResetAfterMax = 4;
+  localparam int InResetEdgesMin = 4;
+  localparam int InResetEdgesMax = 6;
+  localparam int InResetQuietReads = 20;
+
+  // FLAGS across a fab reset that defines the handshakes: core period in ps (900 MHz), the reset's length
+  // in fab edges, and the FLAGS reads from F on
+  localparam int DefinePeriodPs = 1111;
+  localparam int DefineEdgesMin = 4;
+  localparam int DefineEdgesMax = 6;
+  localparam int DefineReads = 40;
+
   typedef enum int {
     BackToBack,
     ReadsBetween,
@@ -63,6 +80,10 @@ module tc_ahb_regs_tb;
   logic        nan_event     = 1'b0;
   logic        inf_event     = 1'b0;
 
+  // Hold CORE_IN_RESET high with the core running, as the fab side sees it for a few cycles after each
+  // core reset
+  logic        in_reset_forced = 1'b0;
+
   tc_ahb_regs #(
     .TILE_COUNT (16)
   ) dut (
@@ -80,7 +101,7 @@ module tc_ahb_regs_tb;
     .ahb_hrdata     (ahb_hrdata),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
-    .core_in_reset  (core_in_reset),
+    .core_in_reset  (core_in_reset || in_reset_forced),
     .set_start      (set_start),
     .set_done       (set_done),
     .done_toggle    (done_toggle),
@@ -332,6 +353,10 @@ module tc_ahb_regs_tb;
   real         last_write_time;
   logic [31:0] flags_read_value;
 
+  // Reads kept out of the model, with the edge that began each data phase
+  logic [31:0] read_values[$];
+  real         read_starts[$];
+
   function automatic void add(input logic write, input logic [11:0] address, input logic [31:0] data,
                               input int idle = 0);
     transfer_t item;
@@ -406,7 +431,7 @@ module tc_ahb_regs_tb;
   endfunction
 
   // Run the queued transfers, pipelined, from just after a fab edge
-  task automatic run_transfers();
+  task automatic run_transfers(input logic modelled = 1'b1);
     transfer_t current;
     logic      current_valid;
     logic      presented;
@@ -435,10 +460,14 @@ module tc_ahb_regs_tb;
         check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0,
               $sformatf("transfer answered HREADYOUT %0b HRESP %0b at offset %03h", ahb_hreadyout, ahb_hresp, current.address));
         if (current.write) begin
-          apply_write(current, $realtime);
+          if (modelled) apply_write(current, $realtime);
           last_write_time = $realtime;
+        end else if (modelled) begin
+          check_read(current, ahb_hrdata, data_start);
+        end else begin
+          read_values.push_back(ahb_hrdata);
+          read_starts.push_back(data_start);
         end
-        else check_read(current, ahb_hrdata, data_start);
       end
 
       current_valid = presented;
@@ -658,6 +687,191 @@ module tc_ahb_regs_tb;
     repeat (12) @(posedge fab_clk);
   endtask
 
+  // Read STATUS until the bits under mask read as value
+  task automatic wait_status(input logic [1:0] mask, input logic [1:0] value, input string what);
+    int         limit;
+    logic [1:0] seen;
+    limit = int'(settle_time() / FabPeriod) + 8;
+    seen = 2'bxx;
+    for (int n = 0; n < limit && (seen & mask) !== value; n++) begin
+      read_values.delete();
+      read_starts.delete();
+      add(1'b0, StatusAddress, 32'd0);
+      run_transfers(1'b0);
+      seen = read_values[0][1:0];
+    end
+    check((seen & mask) === value, $sformatf("STATUS did not show %s in a core reset within %0d reads", what, limit));
+  endtask
+
+  // Fab reset during a core reset
+  // The core stays in reset. A CTRL write of 0 is sent at W0, the end of its data phase, and the fab reset
+  // is first sampled low reset_after edges later, for reset_edges edges. A second CTRL write of 0 has its
+  // address phase at F, the first edge that samples the reset high, and ends at W1. STATUS is then read in
+  // every fab cycle. BUSY must read 1 until the echo of the value sent at W1 can arrive, four core cycles
+  // plus one fab cycle after W1, must not rise again once it has fallen, and must read 0 from twelve fab
+  // plus twelve core cycles after W1.
+  // These reads bypass check_read. Its model sends the reset's own ENABLE = 0 at F, whereas after a fab
+  // reset that sees CORE_IN_RESET nothing is sent until the handshakes are defined, and the write at F
+  // replaces that value, so the model would ask for BUSY over a round trip that the interface does not give.
+  task automatic in_reset_case(input int reset_after, input int reset_edges, input int toggle,
+                               output int fall_read);
+    string setting;
+    real   written;
+    real   echo_due;
+    real   quiet_due;
+    int    reads;
+    int    read;
+    logic  busy;
+
+    setting = $sformatf("reset first sampled low %0d fab cycles after a sent CTRL write, %0d edges long, CTRL request toggle %0d before that write",
+                        reset_after, reset_edges, toggle);
+
+    // Send CTRL = 0 at W0 with nothing in flight
+    wait_status(2'b01, 2'b00, "BUSY = 0");
+    add(1'b1, CtrlAddress, 32'd0);
+    run_transfers(1'b0);
+
+    // Reset the fab side, then write CTRL = 0 at F and read STATUS from W1 on
+    repeat (reset_after - 1) @(posedge fab_clk);
+    fab_rst_n <= 1'b0;
+    repeat (reset_edges) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    reads = int'(settle_time() / FabPeriod) + InResetQuietReads;
+    read_values.delete();
+    read_starts.delete();
+    add(1'b1, CtrlAddress, 32'd0);
+    add(1'b0, StatusAddress, 32'd0, 1);
+    for (int n = 1; n < reads; n++) add(1'b0, StatusAddress, 32'd0);
+    run_transfers(1'b0);
+    written = last_write_time;
+
+    // Check each read by the edge W1 + read that ends its address phase
+    echo_due = written + 4.0 * core_period + FabPeriod;
+    quiet_due = written + settle_time();
+    fall_read = -1;
+    for (int n = 0; n < read_values.size(); n++) begin
+      read = int'((read_starts[n] - written) / FabPeriod);
+      busy = read_values[n][0];
+      check(read_values[n][31:1] === 31'd1 && busy !== 1'bx,
+            $sformatf("STATUS in a core reset read as %08h at W1 + %0d, expected CORE_IN_RESET 1, BUSY known and bits [31:2] 0 (%s)",
+                      read_values[n], read, setting));
+      if (read_starts[n] < echo_due) begin
+        check(busy === 1'b1,
+              $sformatf("STATUS.BUSY in a core reset read as 0 at W1 + %0d, %0.1f ns after the CTRL write that followed a fab reset, before its echo could arrive at %0.1f ns (%s)",
+                        read, read_starts[n] - written, echo_due - written, setting));
+      end
+      if (fall_read >= 0) begin
+        check(busy === 1'b0,
+              $sformatf("STATUS.BUSY in a core reset rose again at W1 + %0d after reading 0 at W1 + %0d (%s)",
+                        read, fall_read, setting));
+      end else if (busy === 1'b0) begin
+        fall_read = read;
+      end
+      if (read_starts[n] >= quiet_due) begin
+        check(busy === 1'b0,
+              $sformatf("STATUS.BUSY in a core reset still read as 1 at W1 + %0d, more than twelve fab and twelve core cycles after the CTRL write that followed a fab reset (%s)",
+                        read, setting));
+      end
+    end
+  endtask
+
+  // Count the edges at which the fab side defines the handshakes
+  logic define_watch = 1'b0;
+  int   defines      = 0;
+  real  define_time  = 0.0;
+
+  always @(posedge fab_clk) begin
+    if (define_watch && dut.handshakes_define === 1'b1) begin
+      defines++;
+      define_time = $realtime;
+    end
+  end
+
+  // FLAGS clear of both bits, read back once acknowledged
+  // The FLAGS request toggle cannot be read, so it is derived: a define sets it to 0 and each clear flips it.
+  logic clear_toggle;
+
+  task automatic clear_both_flags(input string setting);
+    add(1'b1, FlagsAddress, 32'd3);
+    run_transfers();
+    clear_toggle = !clear_toggle;
+    while ($realtime < last_write_time + settle_time()) @(posedge fab_clk);
+    add(1'b0, FlagsAddress, 32'd0);
+    run_transfers();
+    check(flags_read_value === 32'd0, $sformatf("FLAGS clear of both bits around a handshake define left FLAGS at %08h, expected 0 (%s)",
+                                                flags_read_value, setting));
+  endtask
+
+  // FLAGS across a fab reset that defines the handshakes
+  // Clears of both bits are sent and acknowledged until the request toggle is at toggle, with the mask of 3 left
+  // in the register, and both flags are then set again. With the core out of reset but CORE_IN_RESET high,
+  // a fab reset of reset_edges edges defines the handshakes. FLAGS is read in every fab cycle from F, the
+  // first edge that samples the reset high, and must read 3 throughout, because the flags are sticky and
+  // no clear is pending or sent. Once CORE_IN_RESET falls, STATUS must read 0 and a clear of both bits must
+  // take effect.
+  task automatic define_flags_case(input int reset_edges, input logic toggle, output int define_read);
+    string setting;
+    real   first_high;
+    int    read;
+
+    setting = $sformatf("fab reset %0d edges long, FLAGS request toggle %0b, core_clk %0.1f MHz", reset_edges, toggle,
+                        1.0e3 / core_period);
+
+    // Clear both flags, leaving the request toggle at the wanted value
+    clear_both_flags(setting);
+    if (clear_toggle != toggle) clear_both_flags(setting);
+
+    // Set both flags again
+    pulse_flag_events();
+    repeat (6) @(posedge fab_clk);
+    add(1'b0, FlagsAddress, 32'd0);
+    run_transfers();
+    check(flags_read_value === 32'd3, $sformatf("FLAGS with both flag events seen before a handshake define read %08h, expected 3 (%s)",
+                                                flags_read_value, setting));
+
+    // Raise CORE_IN_RESET and let the fab side see it
+    @(posedge core_clk);
+    in_reset_forced <= 1'b1;
+    repeat (4) @(posedge fab_clk);
+
+    // Reset the fab side, then read FLAGS from F on
+    defines = 0;
+    define_watch = 1'b1;
+    fab_rst_n <= 1'b0;
+    repeat (reset_edges) @(posedge fab_clk);
+    fab_rst_n <= 1'b1;
+    first_high = $realtime + FabPeriod;
+    read_values.delete();
+    read_starts.delete();
+    for (int n = 0; n < DefineReads; n++) add(1'b0, FlagsAddress, 32'd0);
+    run_transfers(1'b0);
+    define_watch = 1'b0;
+    clear_toggle = 1'b0;
+
+    // Check each read by the edge F + read that begins its data phase
+    check(defines == 1, $sformatf("fab reset with CORE_IN_RESET high defined the handshakes at %0d edges, expected exactly one (%s)",
+                                  defines, setting));
+    define_read = int'((define_time - first_high) / FabPeriod);
+    for (int n = 0; n < read_values.size(); n++) begin
+      read = int'((read_starts[n] - first_high) / FabPeriod);
+      check(read_values[n] === 32'd3,
+            $sformatf("FLAGS across a fab reset that defines the handshakes read %08h at F + %0d, expected 3 with both flags set and no clear pending; handshakes defined at F + %0d (%s)",
+                      read_values[n], read, define_read, setting));
+    end
+
+    // Lower CORE_IN_RESET, then check STATUS and a clear of both flags
+    @(posedge core_clk);
+    in_reset_forced <= 1'b0;
+    repeat (4) @(posedge fab_clk);
+    read_values.delete();
+    read_starts.delete();
+    add(1'b0, StatusAddress, 32'd0);
+    run_transfers(1'b0);
+    check(read_values[0] === 32'd0, $sformatf("STATUS read %08h after a handshake define with the core out of reset, expected 0 (%s)",
+                                              read_values[0], setting));
+    clear_both_flags(setting);
+  endtask
+
   function automatic string variant_name(input variant_e variant);
     case (variant)
       BackToBack: return "back-to-back";
@@ -683,11 +897,66 @@ module tc_ahb_regs_tb;
     int       ignored_before;
     logic     second_rise;
     variant_e variant;
+    int       values_sent;
 
     void'($value$plusargs("seed=%d", seed));
     random_state = {32'h9E37_79B9, seed ^ 32'h7F4A_7C15};
     $display("register testbench: seed %0d, fab_clk %0.1f MHz", seed, 1000.0 / FabPeriod);
 
+    // Fab reset during a core reset, swept over the reset's start and length and the CTRL request toggle
+    // The toggle cannot be read, so it is derived from the CTRL values sent since power-up and is 0 after an
+    // even count. This sweep runs first to count all of them: each restart sends its reset's ENABLE = 0, a
+    // toggle write sends one value, and each case sends two, at W0 and from W1. CORE_IN_RESET reads 1
+    // throughout, so nothing is sent from the fab reset until the handshakes are defined, and the write at F
+    // replaces the reset's own ENABLE = 0.
+    values_sent = 0;
+    for (int phase = 0; phase < PhaseCount; phase++) begin
+      int    cases;
+      int    right;
+      int    failed_before;
+      int    fall_read;
+      int    fall_first;
+      int    fall_last;
+      string fall_range;
+      cases = 0;
+      right = 0;
+      fall_first = -1;
+      fall_last = -1;
+      phase_ps = below(InResetPeriodPs);
+      restart(InResetPeriodPs, phase_ps);
+      values_sent++;
+
+      // Hold the core in reset for the whole phase
+      @(posedge core_clk);
+      core_rst_n <= 1'b0;
+      wait_status(2'b10, 2'b10, "CORE_IN_RESET = 1");
+
+      for (int after = InResetAfterMin; after <= InResetAfterMax; after++) begin
+        for (int edges = InResetEdgesMin; edges <= InResetEdgesMax; edges++) begin
+          for (int toggle = 0; toggle < 2; toggle++) begin
+            // Flip the toggle with one more CTRL write if needed
+            if (values_sent % 2 != toggle) begin
+              add(1'b1, CtrlAddress, 32'd0);
+              run_transfers(1'b0);
+              values_sent++;
+            end
+
+            failed_before = failed;
+            in_reset_case(after, edges, toggle, fall_read);
+            values_sent += 2;
+            cases++;
+            if (failed == failed_before) right++;
+            if (fall_read >= 0 && (fall_first < 0 || fall_read < fall_first)) fall_first = fall_read;
+            if (fall_read > fall_last) fall_last = fall_read;
+          end
+        end
+      end
+      fall_range = (fall_first < 0) ? "BUSY never read 0" : $sformatf("BUSY first read 0 at W1 + %0d to W1 + %0d", fall_first, fall_last);
+      $display("core_clk %6.1f MHz, phase %6.3f ns, fab reset during a core reset: %0d cases, %0d right, %s; %0d checks, %0d failed",
+               1.0e6 / real'(InResetPeriodPs), real'(phase_ps) / 1000.0, cases, right, fall_range, checks, failed);
+    end
+
+    // ENABLE and STEPS sequences at every ratio and phase
     for (int ratio = 0; ratio < RatioCount; ratio++) begin
       for (int phase = 0; phase < PhaseCount; phase++) begin
         phase_ps = below(CorePeriodsPs[ratio]);
@@ -731,6 +1000,35 @@ module tc_ahb_regs_tb;
         $display("core_clk %6.1f MHz, phase %6.3f ns, FLAGS clear then fab reset: %0d cases, %0d read 3 then 2; %0d checks, %0d failed",
                  1.0e6 / real'(FlagsPeriodsPs[ratio]), real'(phase_ps) / 1000.0, cases, right, checks, failed);
       end
+    end
+
+    // FLAGS across a fab reset that defines the handshakes, swept over the reset's length and the request toggle
+    for (int phase = 0; phase < PhaseCount; phase++) begin
+      int    cases;
+      int    right;
+      int    failed_before;
+      int    define_read;
+      int    define_first;
+      int    define_last;
+      cases = 0;
+      right = 0;
+      define_first = -1;
+      define_last = -1;
+      phase_ps = below(DefinePeriodPs);
+      restart(DefinePeriodPs, phase_ps);
+      clear_toggle = 1'b0;
+      for (int edges = DefineEdgesMin; edges <= DefineEdgesMax; edges++) begin
+        for (int toggle = 0; toggle < 2; toggle++) begin
+          failed_before = failed;
+          define_flags_case(edges, toggle[0], define_read);
+          cases++;
+          if (failed == failed_before) right++;
+          if (define_first < 0 || define_read < define_first) define_first = define_read;
+          if (define_read > define_last) define_last = define_read;
+        end
+      end
+      $display("core_clk %6.1f MHz, phase %6.3f ns, FLAGS across a handshake define: %0d cases, %0d right, defined at F + %0d to F + %0d; %0d checks, %0d failed",
+               1.0e6 / real'(DefinePeriodPs), real'(phase_ps) / 1000.0, cases, right, define_first, define_last, checks, failed);
     end
 
     $display("%0d passed, %0d failed", checks - failed, failed);

@@ -1,2 +1,2 @@
 # A CTRL write is sent one fab cycle after its data phase even when nothing is in flight
-s/assign ctrl_send = (write_ctrl || (ctrl_pending_q && !(ctrl_reset_pending_q && in_reset_sync))) && !ctrl_outstanding;/assign ctrl_send = ctrl_pending_q \&\& !(ctrl_reset_pending_q \&\& in_reset_sync) \&\& !ctrl_outstanding;/
+s/assign ctrl_send = (write_ctrl || ctrl_pending_q) && !ctrl_outstanding && !handshakes_busy;/assign ctrl_send = ctrl_pending_q \&\& !ctrl_outstanding \&\& !handshakes_busy;/

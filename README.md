@@ -150,12 +150,6 @@ What the sign-off runs and the project's checks leave out:
   simulation shows a fab reset asserted inside a flop's setup and hold
   window; that its held values load whole rests on the specification
   (Resets; design review, S10).
-- Open (design review, S11): the register block's request toggles are set
-  to 0 by a fab reset during which CORE_IN_RESET is seen, to define them at
-  power-up. A CTRL value or FLAGS clear sent less than one round trip of
-  its acknowledge before such a reset can be taken back, and for up to one
-  round trip after the release a late acknowledge can end a later
-  request's wait early. This was found by reasoning and is not tested.
 - Two tile mutants survive in sign-off's mutation check, which runs the
   top-level bench: `runs/tc_tile_signoff_1.rst` shows why no test at the
   top's ports can catch them. The tile testbench catches both, and CI runs
