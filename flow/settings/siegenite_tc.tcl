@@ -131,11 +131,13 @@ set check_max_utilization 0.6
 set check_max_channel 10.0
 
 # Clock tree
-# Clock wires are estimated on M5, as in the tile, and the tree is built of BUFx12f alone.
+# Clock wires are estimated on M5, as in the tile, and the tree is built of BUFx12f alone. The skew
+# limit leaves the tree builder the reserve that it asks for routing. With 30 ps the
+# reserve alone took up the limit, and the tree reached the last registers 346 ps after the port.
 set cts_wire_layer   M5
 set cts_root_buffer  BUFx12f_ASAP7_75t_L
 set cts_buffers      {BUFx12f_ASAP7_75t_L}
-set cts_max_skew     30
+set cts_max_skew     59
 set clock_gate_cells ICG*
 set clock_gate_output GCLK
 
