@@ -132,13 +132,13 @@ Clocks
 and the port budgets below count from their mean arrival. The insertion
 delays are those of the project's clock report on the routed layout, flat,
 with the derates taken off, over the top's registers and the tiles' pin
-registers (release 1.2's layouts, siegenite_tc_regs_1 and tc_tile_power_2):
+registers (release 1.3's layouts, siegenite_tc_regs_2 and tc_tile_power_2):
 
 ==============  ===================  ===================  =========
 clock           SS, min to max (ps)  FF, min to max (ps)  skew, SS
 ==============  ===================  ===================  =========
-``core_clk``    274.1 to 327.2       169.8 to 197.7       53.1 ps
-``fab_clk``     53.8 to 59.6         32.1 to 35.4         5.8 ps
+``core_clk``    273.7 to 324.7       168.1 to 203.7       51.0 ps
+``fab_clk``     50.1 to 57.1         29.9 to 34.3         7.0 ps
 tile's own      118.8 to 136.0       71.0 to 80.9         17.2 ps
 ==============  ===================  ===================  =========
 
@@ -206,30 +206,31 @@ pitch over the whole outline, which are the macro's supply pins. The 3%
 static drop per rail is shared as 1.0% in the tile and 2.0% at the top, so
 your grid must hold its own drop to the M9 pins within the core's share.
 Sign-off's static analysis, with ideal supplies on the pins, gave 0.34%
-of drop in the tile (tc_tile_signoff_5) and 1.12% at the top
-(siegenite_tc_signoff_6).
+of drop in the tile (tc_tile_signoff_6) and 1.07% at the top
+(siegenite_tc_signoff_7).
 
 At the sustained workload, the bench's ``test=workload`` on the routed
 netlist at the typical corner, sign-off's power check gives these figures.
 The macro's figure includes the sixteen tiles, each counted with its own
 run's power. Glitch power is not counted.
 
-==============================  ============  ============  ============
-power at the workload           release 1.0   release 1.1   release 1.2
-==============================  ============  ============  ============
-one tile                        8.41 mW       6.81 mW       6.81 mW
-sixteen tiles                   134.6 mW      108.9 mW      108.9 mW
-the top's own cells             25.9 mW       26.1 mW       26.2 mW
-macro                           160.5 mW      135.0 mW      135.1 mW
-==============================  ============  ============  ============
+==============================  ============  ============  ============  ============
+power at the workload           release 1.0   release 1.1   release 1.2   release 1.3
+==============================  ============  ============  ============  ============
+one tile                        8.41 mW       6.81 mW       6.81 mW       6.81 mW
+sixteen tiles                   134.6 mW      108.9 mW      108.9 mW      108.9 mW
+the top's own cells             25.9 mW       26.1 mW       26.2 mW       25.9 mW
+macro                           160.5 mW      135.0 mW      135.1 mW      134.8 mW
+==============================  ============  ============  ============  ============
 
 Release 1.1 changed the tile's pipeline, not its function or latency at the
-ports. Release 1.2 changed the register block's handling of resets and
-laid the top out again around the same tile, so budget the release 1.2
-figures. Release 1.0's come from tc_tile_signoff_2 and
+ports. Releases 1.2 and 1.3 changed the register block's handling of
+resets and laid the top out again around the same tile, so budget the
+release 1.3 figures. Release 1.0's come from tc_tile_signoff_2 and
 siegenite_tc_signoff_4, release 1.1's from tc_tile_signoff_4 and
-siegenite_tc_signoff_5, and release 1.2's from tc_tile_signoff_5 and
-siegenite_tc_signoff_6. Release 1.0 is commit ff96101, release 1.1 is
+siegenite_tc_signoff_5, release 1.2's from tc_tile_signoff_5 and
+siegenite_tc_signoff_6, and release 1.3's from tc_tile_signoff_6 and
+siegenite_tc_signoff_7. Release 1.0 is commit ff96101, release 1.1 is
 commit 3973800 and release 1.2 is commit 2a1f582, and the release records
 in ``runs/`` hold their runs from a clean checkout.
 

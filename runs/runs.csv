@@ -39,3 +39,6 @@ siegenite_tc_signoff_6,2026-12-22,siegenite_tc,sign-off of siegenite_tc_regs_1,1
 release_1_2,2026-12-22,both,sign-off from a clean checkout: PASS,14540,6521,2537.8,295.49x355.05,16.0,6217.6,123.8,0.0,8.3,0.0944,8,0,release_1_2.rst
 ci_clean_4,2026-12-22,both,CI from a clean clone of 2a1f582: 20 passed; 0 failed,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not timed,not timed,not timed,not recorded,not routed,not run,release_1_2.rst
 siegenite_tc_drc_6,2026-12-22,siegenite_tc,DRC draws on siegenite_tc_regs_1,14540,6521,2537.8,295.49x355.05,16.0,6217.5,not timed,not timed,not timed,0.0944,8,deck passed in 6 draws; 522 of 1080 windows,drc_coverage_3.rst
+siegenite_tc_regs_2,2026-12-22,siegenite_tc,GDS,14571,6529,2540.0,295.49x355.05,16.0,6302.9,127.3,0.0,7.6,0.0958,17,0,register_reset_2.rst
+tc_tile_signoff_6,2026-12-22,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604.6,67.23,44.2,1868.3,90.2,0.0,8.1,0.1154,0,0,register_reset_2.rst
+siegenite_tc_signoff_7,2026-12-22,siegenite_tc,sign-off of siegenite_tc_regs_2,14571,6529,2540.0,295.49x355.05,16.0,6302.9,124.9,0.0,6.4,0.0958,17,0,register_reset_2.rst

@@ -10,7 +10,15 @@ sixteen times in the top (`siegenite_tc`).
 
 ![Routed top level](doc/images/siegenite_tc_final.png)
 
-**Release 1.2** repairs the register block's handling of resets. A fab
+**Release 1.3** mends how the register block defines its CTRL and FLAGS
+handshakes at power-up. A fab reset during which CORE_IN_RESET is seen no
+longer sets a request toggle to 0 under a request in flight. It asks the
+core to hold its side at 0 and sets the toggles only once it sees the
+hold, so BUSY can no longer fall before the echo of the last CTRL value
+(design review, S11). The top was laid out again around the same tile, with
+a clock tree skew limit that keeps its insertion delay within the project's
+bound, and both levels were signed off again.
+Release 1.2 repaired the register block's handling of resets. A fab
 reset no longer repeats a FLAGS clear that the core has already taken, so
 the flags of a result beat that moved after the clear survive it, and a
 `fab_rst_n` asserted asynchronously, as AHB-Lite allows, can no longer tear
@@ -32,11 +40,11 @@ release 1.0 is commit ff96101; the release records
 [runs/release_1_0.rst](runs/release_1_0.rst)) hold their runs from a clean
 checkout, and each release builds from its own commit.
 
-| power at the workload, typical corner | release 1.0 | release 1.1 | release 1.2 | goal |
-|---|---|---|---|---|
-| tile | 8.41 mW | 6.81 mW | 6.81 mW | at most 7.4 mW |
-| top's own cells | 25.9 mW | 26.1 mW | 26.2 mW | |
-| macro, the 16 tiles included | 160.5 mW | 135.0 mW | 135.1 mW | at most 144 mW |
+| power at the workload, typical corner | release 1.0 | release 1.1 | release 1.2 | release 1.3 | goal |
+|---|---|---|---|---|---|
+| tile | 8.41 mW | 6.81 mW | 6.81 mW | 6.81 mW | at most 7.4 mW |
+| top's own cells | 25.9 mW | 26.1 mW | 26.2 mW | 25.9 mW | |
+| macro, the 16 tiles included | 160.5 mW | 135.0 mW | 135.1 mW | 134.8 mW | at most 144 mW |
 
 The breakdowns behind these figures are in the run records "Power
 breakdown of release 1.0" and "Tile pipeline and clock gates for power".
@@ -50,32 +58,33 @@ sign-off command in both modes (`func` and `shift`). No item is open in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tc_tile_signoff_5 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_6 |
-| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +90.2 ps (tile), +123.8 ps (top), sign-off | tc_tile_signoff_5, siegenite_tc_signoff_6 |
-| hold at SS and FF | no violation, 8 ps uncertainty | +8.1 ps (tile), +8.3 ps (top), both at FF, sign-off | same |
-| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,102.0 ps at SS, hold +8.3 ps at FF | the top's final timing report, siegenite_tc_regs_1 |
-| shift mode | 100 MHz | setup +5,765.3 ps (tile), +557.9 ps (top) at SS; hold as above | tc_tile_signoff_5, siegenite_tc_signoff_6 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | tc_tile_signoff_6 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the tile's run under it | siegenite_tc_signoff_7 |
+| `core_clk`, setup at SS | 900 MHz, 33 ps uncertainty, 5% OCV | +90.2 ps (tile), +124.9 ps (top), sign-off | tc_tile_signoff_6, siegenite_tc_signoff_7 |
+| hold at SS and FF | no violation, 8 ps uncertainty | +8.1 ps (tile), +6.4 ps (top), both at FF, sign-off | same |
+| `fab_clk`, setup and hold | 400 MHz, 75 ps and 8 ps uncertainty | setup +1,082.7 ps at SS, hold +8.0 ps at FF | the top's final timing report, siegenite_tc_regs_2 |
+| shift mode | 100 MHz | setup +5,765.3 ps (tile), +555.6 ps (top) at SS; hold as above | tc_tile_signoff_6, siegenite_tc_signoff_7 |
 | throughput | 16 x TILE_ROWS = 64 MAC per cycle | 64.00 on the RTL; 64.00 on the routed netlists of the whole array | bench run `test=workload`; `make checks CHECK_STAGE=final` |
 | L2 bus latency | exactly 2 cycles | 2 on the RTL; 2 on the routed netlists | bench run `test=latency`; `make checks CHECK_STAGE=final` |
 | accumulator read to write-back | at most 8 cycles | 4 (tile assertion) | bench, all runs |
 | tile input to accumulator update | at most 10 cycles | 7 (tile assertion) | bench, all runs |
 | last operand to result port | at most 16 cycles | 11 | bench run `test=latency` |
-| power at the workload | tile at most 7.4 mW, macro at most 144 mW (release 1.1) | 6.81 mW a tile; 135.1 mW the macro, the tiles included | tc_tile_signoff_5, siegenite_tc_signoff_6 |
-| cells | about 364,000 placed (plan) | 199,628 synthesized (16 x 11,568 + 14,540); 16 x 12,518 + 46,758 = 247,046 placed and routed; TILE_ROWS = 4 | specification (Size), tc_tile_signoff_5, siegenite_tc_signoff_6 |
+| power at the workload | tile at most 7.4 mW, macro at most 144 mW (release 1.1) | 6.81 mW a tile; 134.8 mW the macro, the tiles included | tc_tile_signoff_6, siegenite_tc_signoff_7 |
+| cells | about 364,000 placed (plan) | 199,659 synthesized (16 x 11,568 + 14,571); 16 x 12,518 + 49,000 = 249,288 placed and routed; TILE_ROWS = 4 | specification (Size), tc_tile_signoff_6, siegenite_tc_signoff_7 |
 | tile utilization | 52% at start, after the scan swap; outline then frozen | 51.9% at the freeze; 44.2% after the swap and 47.2% routed in the frozen core | tc_tile_power_2 |
-| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_5 |
-| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_6 |
+| tile outline (frozen) | 67.230 um square | 67.230 x 67.230 um, 4,519.9 um2 (goal met) | tc_tile_signoff_6 |
+| die outline (frozen) | 295.488 x 355.050 um | 295.488 x 355.050 um, 104,913 um2 (goal met) | siegenite_tc_signoff_7 |
 | channels | at most 10 um | 9.99 um (rows), 5.18 um (columns) | `make top-check-floorplan` |
 | global-route overflow, tile | zero, worst gcell reported | 0; worst gcell (24.2, 45.9) um, 56 of 63 tracks (89%) | tc_tile_power_2 |
-| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.34 ps setup (SS), +0.32 ps hold (FF) over 300 paths | `make check-flat-timing`, siegenite_tc_regs_1 |
-| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.12% (top), with ideal supplies on the pins | tc_tile_signoff_5, siegenite_tc_signoff_6 |
+| flat against abstract timing | at most 10 ps worse, worst 100 paths | +0.26 ps setup (SS), +0.36 ps hold (FF) over 300 paths | `make check-flat-timing`, siegenite_tc_regs_2 |
+| static IR drop | 1.0% tile, 2.0% top | 0.34% (tile), 1.07% (top), with ideal supplies on the pins | tc_tile_signoff_6, siegenite_tc_signoff_7 |
 | SLVT share | at most 25% per partition | 0.0% in both partitions | `make checks CHECK_STAGE=final` |
 | scan chains | 4 per tile, 8 in the top | 72 chains shifted through on the routed netlists | `make checks CHECK_STAGE=final` |
 | layers | tile M1-M6, top to M7, M8-M9 power | as set and checked | `make check-floorplan`, sign-off routing |
-| clock insertion and skew | own bound: 30% and 5% of the period | tile 118.8 to 136.0 ps, skew 17.2 ps; top 274.1 to 327.2 ps, skew 53.1 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_regs_1 |
+| clock insertion and skew | own bound: 30% and 5% of the period | tile 118.8 to 136.0 ps, skew 17.2 ps; top 273.7 to 324.7 ps, skew 51.0 ps (SS) | `make clock-report top-clock-report`, siegenite_tc_regs_2 |
 | register interface across clock ratios | BUSY, ENABLE, STEPS at any ratio; JOBS with `fab_clk` above a quarter of `core_clk` | bench cases at `core_clk` 250 MHz and 1.25 GHz against 400 MHz pass | bench runs `test=control`, `test=core_reset` |
 | FLAGS across a fab reset | a clear that reached the core stays done, and flags set after it stay | 144 of 144 cases at `core_clk` 900 MHz and 1.6 GHz read 3, then 2 | `make regs-bench` (design review, S9) |
+| BUSY across a fab reset during a core reset | reads 1 until the echo of the value sent after it, and does not fall and rise | 54 of 54 cases at `core_clk` 250 MHz; FLAGS reads 3 in 18 of 18 cases across the handshake define | `make regs-bench` (design review, S11) |
 
 The cell count stays well under the plan's 364,000. The plan took 22,000
 cells a tile, but ASAP7's full adders and compound gates make the average
@@ -88,19 +97,18 @@ What the sign-off runs and the project's checks leave out:
 - The DRC deck runs on a drawn sample of windows in each run. The tile's
   layout is release 1.1's, byte for byte, and every one of its 49 windows
   has been checked, over the tile's whole run and nine more draws
-  (runs/drc_coverage_2.rst). The top was laid out again in release 1.2, so
-  the draws of release 1.1's top no longer count: on the new GDS the whole
-  run's draw and five more have checked 522 of its 1,080 windows, 170 of
-  180 in the spine, 118 of 208 in the channels, 68 of 116 at the margins and
-  166 of 576 over the tiles, whose own layout the tile's draws cover. Each
-  draw passed the deck. The other 558 windows of the top have not been
-  checked on this GDS; the map is runs/drc_windows_top_7.txt, and the draws
-  are in runs/drc_coverage_3.rst.
+  (runs/drc_coverage_2.rst). The top was laid out again in release 1.3, so
+  the draws of release 1.2's top no longer count: on the new GDS the whole
+  run's draw has checked 216 of its 1,080 windows, 121 of 180 in the
+  spine, 47 of 208 in the channels, 15 of 116 at the margins and 33 of 576
+  over the tiles, whose own layout the tile's draws cover. It passed the
+  deck. The other 864 windows of the top have not been checked on this GDS
+  (runs/register_reset_2.rst).
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
   timing check times 300 paths at each corner flat as well, and finds them
-  at most 0.34 ps worse.
+  at most 0.36 ps worse.
 - The sign-off equivalence checks compare with `scan_en` at 0, so the scan
   outputs are not compared. The project's scan shift check shifts through
   all 72 chains of the routed netlists.
@@ -110,7 +118,7 @@ What the sign-off runs and the project's checks leave out:
   derates, but the clock-to-output arcs leave the derates to the chip, so
   time the macro with propagated clocks and 5% derates. That was compared
   with the routed databases on the shift views' scan ports only, and on
-  release 1.1's views, not again on release 1.2's top (Integration notes,
+  release 1.1's views, not again on the tops of releases 1.2 and 1.3 (Integration notes,
   section "Views"; run record "Hand-off views read back, second run").
 - OpenSTA, as installed, leaves the flops behind clock gates unclocked in
   shift mode, so the readback's routed shift step leaves 400 endpoints of
@@ -118,8 +126,8 @@ What the sign-off runs and the project's checks leave out:
   by holding the scan flops' SE pins at 1 rather than `scan_en`.
 - The netlist run of the whole array is zero-delay. It runs all twelve
   runs of the bench's list, every test at every seed that the list names
-  (runs/netlist_run_3.rst), and all twelve passed on release 1.2's
-  netlists (runs/register_reset_1.rst).
+  (runs/netlist_run_3.rst), and all twelve passed on release 1.3's
+  netlists (runs/register_reset_2.rst).
   Only the tile is simulated with delays: `make tile-timed` runs the tile
   testbench on the routed tile with its extracted delays at SS and FF, with
   the pins at the port budgets and the cells' timing checks on, and passed
@@ -130,13 +138,14 @@ What the sign-off runs and the project's checks leave out:
   static timing does, times no input hold, and the top-level testbench
   drives and reads its pins too soon after the clock edge for a timed run
   of the top.
-- The top keeps 7,418 hold buffers, 2,254 more than release 1.1's, mostly
-  on the A, B and L2 input registers, because an input is timed from the
-  mean clock arrival without common path credit and the new top's clock
-  tree spreads 53.1 ps at SS against 45.7 ps
-  (runs/register_reset_1.rst, runs/siegenite_tc_clock_1.rst,
-  runs/siegenite_tc_clock_2.rst). The tile keeps 691 on its operand inputs.
-  Neither was attempted in releases 1.1 and 1.2.
+- The top keeps 6,306 hold buffers, 1,142 more than release 1.1's, because
+  an input is timed from the mean clock arrival without common path credit
+  and the top's clock tree spreads 51.0 ps at SS against release 1.1's
+  45.7 ps. In release 1.2 most sat on the A and L2 input registers; their
+  classes were not counted again (runs/register_reset_1.rst,
+  runs/register_reset_2.rst, runs/siegenite_tc_clock_2.rst). The tile
+  keeps 691 on its operand inputs. Cutting them was not attempted in
+  releases 1.1 to 1.3.
 - Of the top's own power, the buffers on the A and B broadcast, the `b_data`
   inputs and the L2 pass-through were broken down (runs/power_breakdown_1.rst)
   but not changed in release 1.1: the macro's goal was met by the tile.
@@ -154,7 +163,12 @@ What the sign-off runs and the project's checks leave out:
   top-level bench: `runs/tc_tile_signoff_1.rst` shows why no test at the
   top's ports can catch them. The tile testbench catches both, and CI runs
   it on both faulty tiles (doc/verification.rst, section "Unit testbenches
-  on faulty RTL").
+  on faulty RTL"). At the top, two mutants of the register block's
+  handshake define survive (29 of 30 and 19 of 20 caught): the CTRL request
+  synchronizer's clear stuck inactive, and the acknowledge's extra flop set
+  to 1 at the define. No input at the block's ports tells either from the
+  design in a zero-delay simulation; the first matters only where two
+  synchronizers resolve a cycle apart (runs/register_reset_2.rst).
 
 The RTL is frozen (see the specification, section "RTL freeze"): the tile
 and die outlines above are fixed, and a later RTL change needs a reason
@@ -163,7 +177,8 @@ handshake is such a change, for the design review's S5 and S6, and so is
 the tile's pipeline change of release 1.1, for the power report, read
 against the specification alone first (design review, P1 to P3), and the
 register block's reset repair of release 1.2, for two faults (design
-review, S9 and S10).
+review, S9 and S10), and its handshake define of release 1.3, for a third
+(design review, S11).
 
 ## Documents
 
