@@ -231,7 +231,8 @@ siegenite_tc_signoff_4, release 1.1's from tc_tile_signoff_4 and
 siegenite_tc_signoff_5, release 1.2's from tc_tile_signoff_5 and
 siegenite_tc_signoff_6, and release 1.3's from tc_tile_signoff_6 and
 siegenite_tc_signoff_7. Release 1.0 is commit ff96101, release 1.1 is
-commit 3973800 and release 1.2 is commit 2a1f582, and the release records
+commit 3973800, release 1.2 is commit 2a1f582 and release 1.3 is commit
+77a0749, and the release records
 in ``runs/`` hold their runs from a clean checkout.
 
 Scan

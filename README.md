@@ -33,9 +33,10 @@ gates are sized so that the top's clock tree stays balanced. Function,
 outline, clocks, ports and the locked limits are those of release 1.0,
 whose layout and figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 The figures below come from the work tree's runs named in the last column.
-Release 1.2 is commit 2a1f582, release 1.1 is commit 3973800, and
-release 1.0 is commit ff96101; the release records
-([runs/release_1_2.rst](runs/release_1_2.rst),
+Release 1.3 is commit 77a0749, release 1.2 is commit 2a1f582, release 1.1
+is commit 3973800, and release 1.0 is commit ff96101. The release records
+([runs/release_1_3.rst](runs/release_1_3.rst),
+[runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst)) hold their runs from a clean
 checkout, and each release builds from its own commit.
@@ -222,14 +223,17 @@ From a clean clone of commit 1393d03 it took 14 minutes, 839 s of them in
 commit 3287468, which adds the timed runs of the tile to the routed checks,
 13 minutes, 754 s of them in `make ci` (runs/ci_clean_3.rst), and from
 one of commit 2a1f582 (release 1.2) 15 minutes, 863 s of them in `make
-ci`, beside the release run (runs/release_1_2.rst).
+ci`, beside the release run (runs/release_1_2.rst), and from one of commit
+77a0749 (release 1.3) 10 minutes, 593 s of them in `make ci`, beside the
+release run and two DRC draws (runs/release_1_3.rst).
 
 `make signoff` rebuilds every level from a clean checkout, writes the
 hand-off views and reads them back, runs the whole sign-off command on the
 tile and then on the top, and then the project's own checks of the routed
 layouts, the netlist run of the whole array among them. `make signoff
 SIGNOFF_FLAGS=--release` holds both runs to the release bars; its runs from
-a clean checkout are in runs/release_1_2.rst for release 1.2,
+a clean checkout are in runs/release_1_3.rst for release 1.3,
+runs/release_1_2.rst for release 1.2,
 runs/release_1_1.rst for release 1.1 and runs/release_1_0.rst for release
 1.0.
 
