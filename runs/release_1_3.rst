@@ -82,7 +82,8 @@ time is not a measure of the project alone.
 What stays open
 ---------------
 
-The top's DRC draws on the new GDS are in "DRC windows of release 1.3".
+The top's DRC draws on the new GDS are in "DRC windows of release 1.3":
+555 of its 1,080 windows are checked, and 525 are not.
 The hand-off views were not compared with the routed databases again.
 ``signoff/pending`` is empty, and the project holds no pending list for the
 locked testbench.

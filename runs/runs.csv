@@ -44,3 +44,4 @@ tc_tile_signoff_6,2026-12-22,tc_tile,sign-off of tc_tile_power_2,11568,2008,1604
 siegenite_tc_signoff_7,2026-12-22,siegenite_tc,sign-off of siegenite_tc_regs_2,14571,6529,2540.0,295.49x355.05,16.0,6302.9,124.9,0.0,6.4,0.0958,17,0,register_reset_2.rst
 release_1_3,2026-12-22,both,sign-off from a clean checkout: PASS,14571,6529,2540.0,295.49x355.05,16.0,6302.9,124.9,0.0,6.4,0.0958,17,0,release_1_3.rst
 ci_clean_5,2026-12-22,both,CI from a clean clone of 77a0749: 20 passed; 0 failed,not recorded,not recorded,not recorded,not recorded,not recorded,not recorded,not timed,not timed,not timed,not recorded,not routed,not run,release_1_3.rst
+siegenite_tc_drc_7,2026-12-22,siegenite_tc,DRC draws on siegenite_tc_regs_2,14571,6529,2540.0,295.49x355.05,16.0,6302.9,not timed,not timed,not timed,0.0958,17,deck passed in 7 draws; 555 of 1080 windows,drc_coverage_4.rst

@@ -100,11 +100,12 @@ What the sign-off runs and the project's checks leave out:
   has been checked, over the tile's whole run and nine more draws
   (runs/drc_coverage_2.rst). The top was laid out again in release 1.3, so
   the draws of release 1.2's top no longer count: on the new GDS the whole
-  run's draw has checked 216 of its 1,080 windows, 121 of 180 in the
-  spine, 47 of 208 in the channels, 15 of 116 at the margins and 33 of 576
-  over the tiles, whose own layout the tile's draws cover. It passed the
-  deck. The other 864 windows of the top have not been checked on this GDS
-  (runs/register_reset_2.rst).
+  run's draw and six more have checked 555 of its 1,080 windows, 171 of
+  180 in the spine, 125 of 208 in the channels, 74 of 116 at the margins
+  and 185 of 576 over the tiles, whose own layout the tile's draws cover.
+  Each draw passed the deck. The other 525 windows of the top have not been
+  checked on this GDS; the map is runs/drc_windows_top_8.txt, and the draws
+  are in runs/drc_coverage_4.rst.
 - ASAP7 has no LVS deck. The sign-off command traces the GDS's metal and
   vias to the cells' pins and extracts no device.
 - The top is timed through the tile's Liberty views. The project's flat
