@@ -51,9 +51,9 @@ already include the macro's clock tree and derates, while the clock-to-output
 arcs take your derates. Timed that way, the scan ports of both levels came
 within 1.4 ps of the routed databases in the shift views at SS and FF (run
 handoff_readback_2, on release 1.1's views; the comparison was not repeated
-on release 1.2's top). With ideal clocks, OpenSTA read the hold of the tile's
-``scan_in[3]`` 129.8 ps better than the routed database, so do not time
-hold that way.
+on the tops of releases 1.2 and 1.3). With ideal clocks, OpenSTA read the
+hold of the tile's ``scan_in[3]`` 129.8 ps better than the routed database,
+so do not time hold that way.
 
 ``make handoff-readback`` reads every view back as an integration flow would,
 and fails on a missing or unreadable view, a missing macro or an outline
@@ -62,11 +62,10 @@ corner's Liberty, loads the routed netlist with its SPEF and each mode's
 SDC, places the LEF abstract in OpenROAD and opens the GDS in KLayout. For
 the shift views it also fails unless every scan port has arcs to a clock
 and a clocked setup and hold path at the 10 ns period. In run
-handoff_readback_2 all 24 steps passed, and on release 1.2's views too (run
-record "Register block reset repair: the top laid out again and signed
-off"). The step that times the routed
-netlist in shift mode still runs in OpenSTA, which leaves the flops behind
-clock gates unclocked there.
+handoff_readback_2 all 24 steps passed, and on release 1.3's views too (run
+record "Handshake define: the top laid out again and signed off"). The step
+that times the routed netlist in shift mode still runs in OpenSTA, which
+leaves the flops behind clock gates unclocked there.
 
 Shift mode
 ----------
@@ -245,9 +244,9 @@ flop has only an inverted output, so a chain can invert its data.
 ===========  ============  ============  ==============================
 chains       clock         flops each    content
 ===========  ============  ============  ==============================
-0 to 6       ``core_clk``   919 or 920   the top's ``core_clk`` flops
-7            ``fab_clk``    84           every ``fab_clk`` flop
-8 to 71      ``core_clk``   680 or 681   chain k of tile t is 8 + 4t + k
+0 to 6       ``core_clk``   920 or 921   the top's ``core_clk`` flops
+7            ``fab_clk``    88           every ``fab_clk`` flop
+8 to 71      ``core_clk``   502          chain k of tile t is 8 + 4t + k
 ===========  ============  ============  ==============================
 
 The flow's scan report (``reports/scan_chains.tsv`` of each level) lists

@@ -250,12 +250,11 @@ has about 222,000 synthesized cells rather than 364,000. The run record
 "First synthesis and the tile count" has the counts by unit.
 
 Release 1.1 changed the tile's pipeline for power (section "Pipeline") and
-removed 713 of its flops. The tile now synthesizes to 11,568 cells, 2,008
-flops and 1,605 um2, and the block to 199,630 cells with the top's 14,542. TILE_ROWS stays 4,
-because the tile count was set by the first synthesis and the throughput
-target with it. Release 1.2's repair of the register block leaves the top
-at 14,540 cells and 6,521 flops, so the block synthesizes to 199,628
-cells.
+removed 713 of its flops. TILE_ROWS stays 4, because the tile count was set
+by the first synthesis and the throughput target with it. In release 1.3
+the tile synthesizes to 11,568 cells, 2,008 flops and 1,605 um2, and the
+top to 14,571 cells and 6,529 flops of its own, so the block synthesizes
+to 199,659 cells.
 
 Pipeline
 --------

@@ -10,31 +10,25 @@ sixteen times in the top (`siegenite_tc`).
 
 ![Routed top level](doc/images/siegenite_tc_final.png)
 
-**Release 1.3** mends how the register block defines its CTRL and FLAGS
-handshakes at power-up. A fab reset during which CORE_IN_RESET is seen no
-longer sets a request toggle to 0 under a request in flight. It asks the
-core to hold its side at 0 and sets the toggles only once it sees the
-hold, so BUSY can no longer fall before the echo of the last CTRL value
-(design review, S11). The top was laid out again around the same tile, with
-a clock tree skew limit that keeps its insertion delay within the project's
-bound, and both levels were signed off again.
-Release 1.2 repaired the register block's handling of resets. A fab
-reset no longer repeats a FLAGS clear that the core has already taken, so
-the flags of a result beat that moved after the clear survive it, and a
-`fab_rst_n` asserted asynchronously, as AHB-Lite allows, can no longer tear
-the STEPS value handed to the core or a clear's mask (design review, S9 and
-S10). The top was laid out again for it around release 1.1's tile, and
-both levels were signed off again. The documents also state the FLAGS clear
-bound, the minimum first core reset and several register rules exactly.
-Release 1.1 lowered the power at the sustained workload: the tile's
-pipeline finds the largest exponent while the products form and holds the
-carry-save tree at five rows, so it has 713 fewer flops, and its clock
-gates are sized so that the top's clock tree stays balanced. Function,
-outline, clocks, ports and the locked limits are those of release 1.0,
-whose layout and figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
-The figures below come from the work tree's runs named in the last column.
-Release 1.3 is commit 77a0749, release 1.2 is commit 2a1f582, release 1.1
-is commit 3973800, and release 1.0 is commit ff96101. The release records
+**Release 1.3** (commit 77a0749) changed how the register block defines its
+CTRL and FLAGS handshakes at power-up: a fab reset during which
+CORE_IN_RESET is seen asks the core to hold its side of both handshakes at
+0, and sets its request toggles only once it sees that hold (design review,
+S11).
+Release 1.2 (commit 2a1f582) changed the register block's resets: the CTRL
+and FLAGS request toggles keep their values through a fab reset, a core
+reset makes the clear acknowledge follow its request, and the STEPS transfer register and
+the clear mask load on decisions taken from registers alone, never through
+the `fab_rst_n` pin (design review, S9 and S10). For each of these two
+releases the top was laid out again around release 1.1's tile.
+Release 1.1 (commit 3973800) lowered the power at the sustained workload:
+the tile's pipeline finds the largest exponent while the products form and
+holds the carry-save tree at five rows, so it has 713 fewer flops, and its
+clock gates are sized so that the top's clock tree stays balanced.
+Function, outline, clocks, ports and the locked limits are those of release
+1.0 (commit ff96101), whose layout and figures are in
+[runs/release_1_0.rst](runs/release_1_0.rst). The figures below come from
+the work tree's runs named in the last column. The release records
 ([runs/release_1_3.rst](runs/release_1_3.rst),
 [runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/release_1_1.rst](runs/release_1_1.rst),
